@@ -6,13 +6,16 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode holds test_mode low, so every clock mux passes its
-# functional clock and scan_clk reaches no register.
+# test_mode is low for the whole of functional operation, and shift has its
+# own constraints. Every clock mux is therefore held on its functional clock
+# and scan_clk reaches no register in this mode.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is low in functional mode, so every scan flop takes D.
+# scan_en must be low in functional operation, so every scan flop takes D
+# and no SI pin carries functional data.
 set_case_analysis 0 [get_ports scan_en]
-# The tester holds scan_clk and scan_in low outside test, so the clock
-# muxes and the chain heads carry no functional path from them.
+# With test_mode and scan_en low, scan_clk reaches only the deselected input
+# of each clock mux and scan_in only the deselected SI pin of each chain
+# head. Tying both low removes those dead inputs and hides no functional path.
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
@@ -106,17 +109,26 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Crossings between pclk and the clk_rx family
 # ----------------------------------------------------------------------------
-# Request and acknowledge pass through two-flop synchronizers, and address
-# and data are held stable while they cross, so each path between pclk and
-# clk_div4 is bounded to one clk_div4 period instead of being timed between
-# unrelated clocks.
+# The APB request, the acknowledge and the synchronized presetn cross through
+# two-flop synchronizers. Address, write data, read data and error are held
+# from the request until the acknowledge returns, so they are loaded at least
+# two periods of the capturing clock after the request. One clk_div4 period
+# on every path between pclk and clk_div4 keeps them settled at the load for
+# any phase between the clocks. Clock latency is left out, because the two
+# clocks are unrelated.
 set_max_delay 3215.02 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_div4]
 set_max_delay 3215.02 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks pclk]
-# The APB block flag and the core reset request are single levels into
-# two-flop synchronizers, so each is bounded to one clk_rx period.
+# The APB blocked flag (pclk to clk_rx) and the core reset state (clk_rx to
+# pclk) are single levels, each taken by a two-flop synchronizer. A late
+# arrival only moves the level to the next sampling edge, which the reset
+# sequencer and the APB slave both wait for, so one clk_rx period on the
+# wire is enough.
 set_max_delay 803.755 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_rx]
 set_max_delay 803.755 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks pclk]
-# Hold has no meaning across unrelated clocks, so it is cut on the same paths.
+# pclk has no phase relation to the clk_rx family, so a hold check on these
+# paths has no fixed pair of edges. A hold miss is one more metastable sample,
+# which the synchronizers absorb while the held bits stay stable, so hold is
+# cut on the same paths.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_rx clk_div4}]
 set_false_path -hold -from [get_clocks {clk_rx clk_div4}] -to [get_clocks pclk]
 
@@ -125,9 +137,13 @@ set_false_path -hold -from [get_clocks {clk_rx clk_div4}] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 set_input_delay -clock clk_rx 0 [get_ports rst_n]
 set_input_delay -clock pclk   0 [get_ports presetn]
-# rst_n and presetn enter two-flop synchronizers, so the wire to each first
-# stage is bounded to one period of the clock that samples it.
+# rst_n and presetn are asynchronous, each enters a two-flop synchronizer,
+# and every reset step counts from the synchronized edge. A late arrival only
+# moves that edge by one cycle, so the wire to each first stage is bounded to
+# one period of the clock that samples it, without clock latency.
 set_max_delay 803.755 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000   -ignore_clock_latency -from [get_ports presetn]
-# Hold is cut on the same paths, because both inputs are asynchronous.
+# Both pins change at any time relative to their clocks, so hold has no
+# fixed pair of edges there. A hold miss only shifts the synchronized edge by
+# one cycle, so hold is cut on the same paths.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -6,13 +6,15 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode holds test_mode high, so every clock mux passes scan_clk and
-# the dividers are bypassed.
+# The tester holds test_mode high for the whole test, so every clock mux
+# passes scan_clk and the dividers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high for the whole shift, so every scan flop takes SI.
+# The tester holds scan_en high for every shift cycle, and scan_clk serves
+# shift only, so every scan flop takes SI and no capture cycle is timed.
 set_case_analysis 1 [get_ports scan_en]
-# The functional clocks are stopped low during shift, so only scan_clk
-# reaches the registers.
+# With test_mode high, clk_rx and pclk reach only the deselected inputs of
+# their clock muxes and no register, whether they run or not. Tying them low
+# removes those dead inputs and hides no shift path.
 set_case_analysis 0 [get_ports {clk_rx pclk}]
 
 # ----------------------------------------------------------------------------
@@ -67,10 +69,12 @@ set_output_delay {*}$scan_clock -min 0    $outputs
 # ----------------------------------------------------------------------------
 set resets [get_ports {rst_n presetn}]
 set_input_delay -clock scan_clk 0 $resets
-# rst_n and presetn enter two-flop synchronizers and are held deasserted
-# while the chains shift, so the wire to each first stage is bounded to the
-# functional bound of the clock that samples it.
+# Every scan flop takes SI in shift, so no shift result depends on rst_n or
+# presetn. Each wire to its synchronizer keeps its functional bound, which
+# is no longer than the scan_clk period, without clock latency.
 set_max_delay 803.755 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000   -ignore_clock_latency -from [get_ports presetn]
-# Hold is cut on the same paths, because both inputs are asynchronous.
+# Both pins change at any time relative to scan_clk, so hold has no fixed
+# pair of edges there. A hold miss only shifts the synchronized edge by one
+# cycle, so hold is cut on the same paths.
 set_false_path -hold -from $resets

@@ -67,6 +67,15 @@ clk_rx, clk_div2 and clk_div4 are synchronous. Every path between them is
 timed as a single cycle of the faster clock, with no false path, clock group
 or multicycle. pclk is asynchronous to all of them.
 
+A clk_rx register that a clk_div2 or clk_div4 register reads changes only at
+edges where that divided clock does not rise, in most cases only at the
+edges where the divider passes from A to B or from C to D. In silicon the
+divided clock captures the value held before a common edge, because hold is
+met there. In a zero-delay simulation the divided clocks come from the
+divider's registers and rise one step after clk_rx, so a value that changed
+at a common edge would be captured one divided-clock cycle early. With the
+rule above both capture the same value at the same edge.
+
 2.2 Divider
 -----------
 
@@ -96,6 +105,113 @@ both are 1, every flop is clocked by scan_clk through a clock mux on each
 tree, and the divider is bypassed. The scan chains are described in section
 10.
 
+2.4 Hand-off constraints
+------------------------
+
+The block is handed over with one SDC file for each mode,
+``rxdsp_func.sdc`` and ``rxdsp_shift.sdc``, in ps and fF. They are the files
+that sign-off times. The implementation flow reads a third file that frees
+the test controls so that one repair pass covers both modes, and it is not
+handed over.
+
+The clocks that the two files define are listed below.
+
+==========  =====  ==================================  ======================
+Clock       Mode   Defined on                          Definition
+==========  =====  ==================================  ======================
+clk_rx      func   port ``clk_rx``                     period 803.755 ps
+clk_div2    func   output of the clk_div2 root buffer  clk_rx divided by 2
+clk_div4    func   output of the clk_div4 root buffer  clk_rx divided by 4
+fr_clk      func   port ``fr_clk``                     clk_div4 divided by 1
+fe_clk      func   port ``fe_clk``                     clk_div4 divided by 1
+pclk        func   port ``pclk``                       period 10,000 ps
+scan_clk    shift  port ``scan_clk``                   period 10,000 ps
+fr_clk,     shift  ports ``fr_clk``, ``fe_clk``        scan_clk divided by 1
+fe_clk
+==========  =====  ==================================  ======================
+
+The divided clocks are defined on the root buffer after each divider flop,
+because a clock defined on the flop output stops the clock tree builder
+there. fr_clk and fe_clk are generated clocks on the output ports, so the
+``fe_``, ``fr_`` and ``mac_`` budgets count from the clock edge that the far
+end receives at the pin, with the block's own tree to that pin included.
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Cell and
+net delays are derated by 5% each way, and SRAM cells by 10% because their
+views are typical-only.
+
+The port budgets are those of the Chaffinch-RXDSP Interface. The table below
+gives the clock and reference point from which each counts.
+
+===============================  ========  ==================================
+Ports                            Clock     Counted from
+===============================  ========  ==================================
+rx_sample                        clk_rx    the clk_rx edge at the pin
+fe_phase, fe_gain                fe_clk    the fe_clk edge at the pin
+fr_data, fr_valid, flags,        fr_clk    the fr_clk edge at the pin
+mac_ann ports
+APB ports                        pclk      the mean pclk arrival at the
+                                           port registers
+every data port, in shift        scan_clk  the mean scan_clk arrival at the
+                                           port registers
+===============================  ========  ==================================
+
+rx_sample counts from the pin because the front end launches it from the
+PLL clock that the clk_rx pin carries, and the falling-edge capture register
+sees the tree latency. pclk and scan_clk are not forwarded, so their budgets
+count from the mean arrival at the port registers. The SDC finds the
+register nearest that mean with ``at_mean_arrival``, a procedure of the
+sign-off installation that the files source.
+
+The case analysis of each mode is given below.
+
+===============  ========  ========================================
+Port             func      shift
+===============  ========  ========================================
+test_mode        0         1
+scan_en          0         1
+scan_clk         0         clock
+scan_in          0         timed input
+clk_rx, pclk     clocks    0
+===============  ========  ========================================
+
+In func the constants on scan_clk and scan_in hide only the deselected clock
+mux inputs and SI pins. In shift the constants on clk_rx and pclk hide only
+the deselected clock mux inputs, and no capture cycle is timed because
+scan_clk serves shift only.
+
+The exceptions are listed below. There is none between clk_rx, clk_div2 and
+clk_div4, and none in shift other than the two reset rows.
+
+=================  ===================  ==================  ==================
+From               To                   Setup               Hold
+=================  ===================  ==================  ==================
+pclk               clk_div4, and back   3,215.02 ps, no     cut
+                                        clock latency
+pclk               clk_rx, and back     803.755 ps, no      cut
+                                        clock latency
+``rst_n``          first synchronizer   803.755 ps, no      cut
+                   stage                clock latency
+``presetn``        first synchronizer   10,000 ps, no       cut
+                   stage                clock latency
+=================  ===================  ==================  ==================
+
+The pclk and clk_div4 paths are the request, the acknowledge and the
+synchronized presetn, each into a two-flop synchronizer, and the address,
+data and error bits that the handshake of section 6 holds until they are
+loaded. The held bits are loaded at least two periods of the capturing clock
+after the request, so a bound of one clk_div4 period keeps them settled for
+any phase of the two clocks. The pclk and clk_rx paths are the APB blocked
+flag and the core reset state, single levels into two-flop synchronizers. A
+late arrival of a level or of a reset pin only moves it to the next sampling
+edge. Hold is cut on every one of these paths because their clocks have no
+fixed pair of edges, and the synchronizers absorb a missed hold as one more
+metastable sample.
+
+The driving cell (BUFx4_ASAP7_75t_R on every input) and the load (10 fF on
+every output) stand in for the chip and are left to the top, as are the
+chip's own clock sources, its delays from the block pins to the far-end
+registers, and the setting of test_mode and scan_en.
+
 3 Resets
 ========
 
@@ -104,8 +220,8 @@ tree, and the divider is bypassed. The scan chains are described in section
 
 ``rst_n`` is asynchronous at the pin and is synchronized into clk_rx by two
 flops. The synchronized reset drives a sequencer on clk_rx with four states.
-Every state but HOLD leads to DRAIN while the reset is asserted, and HOLD
-waits for the release, so the sequencer recovers from any power-up state.
+While the synchronized reset is asserted the sequencer is put in DRAIN with
+its edge count cleared, whatever its state, so the reset alone sets it.
 
 =======  ===================================================================
 State    Action
@@ -113,25 +229,37 @@ State    Action
 RUN      Divider running, no domain in reset. Goes to DRAIN when the
          synchronized reset is asserted.
 DRAIN    Every clk_rx, clk_div2 and clk_div4 register is held in reset. The
-         divider keeps running. Goes to HOLD after at least 16 edges in
-         DRAIN, once the APB slave reports that it has seen the core reset
-         and will start no request, and once the request and acknowledge of
-         the APB crossing are both low.
+         divider keeps running. Goes to HOLD, after the synchronized reset
+         is deasserted, at the first edge that meets all of: at least 16
+         edges counted in DRAIN since the release, the APB slave reports
+         that it has seen the core reset and will start no request, the
+         request and acknowledge of the APB crossing are both low, and the
+         divider passes from C to D.
 HOLD     Divider held in state D, domains in reset. Goes to START at the
-         first edge at which the synchronized reset is deasserted.
+         next edge.
 START    Divider running, domains in reset. Goes to RUN after 8 edges.
 =======  ===================================================================
 
+The divider has no reset of its own. At the three edges after the
+synchronized reset is deasserted it is stepped into state D without cutting a
+phase short (A goes to B, and every other state to D), so it has a known
+state and a fixed phase to the release whatever state it powered up in. HOLD
+then holds it in D for one edge.
+
 The release timing is as follows, with edge 0 the first edge at which both
-divided clocks rise after the restart. It holds when rst_n is still low once
-the divider is held. After a shorter pulse the sequencer leaves DRAIN after
-the release and restarts the divider at the first edge after HOLD, so the
-first rise then comes one edge after the divider was held.
+divided clocks rise after the restart. It holds when the APB slave is already
+blocked and the APB crossing idle at edge -2, as after any rst_n pulse that
+lasts longer than the APB slave needs to see it (section 3.4). Otherwise
+HOLD comes at the first C to D edge after the slave reports, and the first
+rise two edges after it.
 
 ====================================================  ======================
 Event                                                 Edge
 ====================================================  ======================
-rst_n sampled high by the first synchronizer flop     -3
+rst_n sampled high by the first synchronizer flop     -22
+synchronized reset deasserted, DRAIN count restarts   -21
+divider stepped into state D                          -20 to -18
+sequencer enters HOLD                                 -2
 sequencer enters START, divider released              -1
 clk_div2 and clk_div4 rise together for the first     0
 time
@@ -144,8 +272,8 @@ first clk_div4 register update after reset            12
 
 The divided domains take their resets from a register on their own clock,
 loaded from the sequencer. After a restart each divided domain is in reset
-for three of its own edges at least (edges 0, 4 and 8 for clk_div4). A
-divider that powered up in any state is cleared by HOLD.
+for three of its own edges at least (edges 0, 4 and 8 for clk_div4), and it
+is also in reset throughout DRAIN, while the divider runs.
 
 The reset request for the divided domains is a clk_rx register, so the paths
 from it into clk_div2 and clk_div4 are single-cycle synchronous paths.
@@ -186,14 +314,22 @@ starts the whole sequence of section 3.1, which then completes on its own.
 ==========  =====================  =========================================
 Reset       Minimum low time       Time to complete after the pin rises
 ==========  =====================  =========================================
-rst_n       3 clk_rx cycles        DRAIN (16 edges at least, plus up to 6
-                                   pclk cycles for the APB slave), then
-                                   edges 0 to 9 of START
+rst_n       3 clk_rx cycles        34 edges from rst_n sampled high to
+                                   edge 12 of section 3.1, later by up to
+                                   6 pclk cycles from the assertion while
+                                   the APB slave has not yet reported
 presetn     4 pclk cycles          2 pclk cycles, then 2 clk_div4 cycles for
                                    the clk_div4 side
 ==========  =====================  =========================================
 
 pclk must run while rst_n is asserted, because DRAIN waits for the APB slave.
+
+At power-up both resets must be asserted together with clk_rx and pclk
+running, rst_n for at least 4 pclk cycles, and presetn released no earlier
+than rst_n. The APB slave and the clk_div4 side of the APB crossing then
+hold their reset state before DRAIN decides, and the clk_div4 side sees
+presetn with the divider running. A shorter rst_n at power-up lets DRAIN
+decide on APB state that is not yet set.
 
 4 Signal path
 =============
@@ -284,35 +420,64 @@ With h = th_hi and l = th_lo, the estimates (10-bit signed) are
 
 They are registered per lane group one edge after the replicated thresholds,
 so they follow a threshold change one edge later. The error sign is 1 when z
-is below the estimate of its decided level, and 0 otherwise.
+is below the estimate of its decided level, and 0 otherwise. The error signs
+drive the threshold loop (section 4.5) and the adaptation engine (section
+4.7).
 
 4.5 Threshold loop
 ------------------
 
-During the preamble the thresholds are acquired in a closed loop. The
-thresholds are held as 12-bit signed accumulators with four fraction bits,
-and the integer threshold is bits 11 to 4. For each word, with count_hi the
-number of upper decisions and count_lo the number of lower decisions among
-the twenty lanes:
+During the preamble the thresholds are acquired in a decision-directed loop
+on the error signs of section 4.4. The thresholds are held as 12-bit signed
+accumulators with four fraction bits, and the integer threshold is bits 11
+to 4. Each lane gives a vote of +1 when its error sign is 0 and -1 when it
+is 1. For each word, with V_hi the sum of the votes of the lanes decided
+upper or middle and V_lo the sum over the lanes decided middle or lower:
 
-- th_hi accumulator += (count_hi - 5) << TH_STEP
-- th_lo accumulator += (5 - count_lo) << TH_STEP
+- th_hi accumulator += sgn(V_hi) << TH_STEP
+- th_lo accumulator += sgn(V_lo) << TH_STEP
 
-Both saturate at -2048 and 2047. A random precoded duobinary signal has a
-quarter of its symbols at each outer level, so the loop settles where five of
-twenty lie beyond each threshold.
+Here sgn is +1, 0 or -1, so a threshold moves by 2^TH_STEP sixteenths per
+word or holds. Both accumulators saturate at -2048 and 2047.
 
-The stages are the compare (edge e + 1 after the slicer input register loads
-z at edge e), two stages of twenty-way count (e + 2, e + 3) and the add,
-which writes the replicated threshold register beside each lane group at e +
-4. The compare registered at e + 5 is the first to use the updated
-thresholds. The loop latency, counted from the edge that loads z into the
-slicer input register to the first edge whose compare uses the threshold
-updated from it, is therefore 5 clk_rx cycles, against the limit of 6.
-Decisions of word W(j + 4) are the first to reflect the update from W(j).
+th_hi lies midway between the upper and middle estimates, and th_lo midway
+between the middle and lower estimates. The votes balance when each estimate lies at
+the median of z at its level, which puts each threshold at the centre of its
+eye when the levels are equally spaced. A threshold that lies off centre in
+an open eye still draws votes of one sign, so it is pulled back to the
+centre. Only the sign of each sum is used, because the whole sum, up to 20
+sixteenths per word, overshoots over the loop delay of four words.
 
-The loop runs for the words W(0) to W(4P - 1) when LOOP.TH_EN is 1. Counts
-of other words are not added, and an add takes place only while the
+The loop converges when th_hi starts between the middle and the upper level
+and th_lo between the lower and the middle level. A threshold that starts
+beyond its outer level or across the middle level can settle one level away,
+so the presets must place each threshold inside its own eye.
+
+The stages are listed below for a word whose z is loaded into the slicer
+input register at edge e.
+
+======  ====================================================================
+Edge    Stage
+======  ====================================================================
+e + 1   compare register, with the decisions and error signs
+e + 2   first count stage, the sums of the votes of each group of four
+        lanes for th_hi and for th_lo
+e + 3   second count stage, the sums over the five groups, registered as
+        the signed step of each threshold
+e + 4   add into the replicated threshold register beside each lane group
+======  ====================================================================
+
+The compare registered at e + 5 is the first to use the updated thresholds.
+The loop latency, counted from the edge that loads z into the slicer input
+register to the first edge whose compare uses the threshold updated from
+it, is therefore 5 clk_rx cycles, against the limit of 6. Decisions of word
+W(j + 4) are the first to reflect the update from W(j), and error signs of
+W(j + 5) the first whose level estimates reflect it. For the same reason
+W(0) votes against the level estimates of the thresholds held before the
+switch edge, not those of the presets.
+
+The loop runs for the words W(0) to W(4P - 1) when LOOP.TH_EN is 1. Votes of
+other words are not added, and an add takes place only while the
 loss-of-signal flag is clear before its edge.
 
 4.6 Loss of signal
@@ -690,7 +855,14 @@ framer word                    4 words of 20 bits give 80 bits a clk_div4
 equalizer width                a 6-bit sample times a 9-bit tap needs 15 bits,
                                and six taps need 18 bits before the shift of 6
 threshold loop                 compare, two count stages and the add give 5
-                               cycles against the limit of 6
+                               cycles against the limit of 6. A step of
+                               2^TH_STEP / 16 per word removes an offset of a
+                               quarter of the level spacing (5 at a spacing
+                               of 20) in 80 / 2^TH_STEP words, and the loop
+                               delay of four words lets a settled threshold
+                               swing by about 4 x 2^TH_STEP / 16 either side
+                               of the centre, which is 0.25 to 2 for TH_STEP
+                               0 to 3
 preset load                    address, read and data register give 3
                                clk_div4 cycles against the limit of 5
 minimum start offset           preset load (3) plus the front end's capture

@@ -38,6 +38,10 @@ def saturate(value, low, high):
     return low if value < low else high if value > high else value
 
 
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -415,11 +419,22 @@ class Slicer(Unit):
         return Decided(z.number, z.window, tuple(decisions), tuple(errors), bits,
                        decisions.count(1), decisions.count(-1))
 
+    def votes(self, word):
+        """Error-sign votes (+1 for error sign 0) summed over the upper and
+        middle lanes and over the middle and lower lanes"""
+        high = low = 0
+        for decision, error in zip(word.decisions, word.error_signs):
+            vote = -1 if error else 1
+            if decision >= 0:
+                high += vote
+            if decision <= 0:
+                low += vote
+        return high, low
+
     def threshold_add(self, count):
-        registers = self.registers
-        step = registers.th_step
-        high = saturate(self.high_acc + ((count[1] - 5) << step), -2048, 2047)
-        low = saturate(self.low_acc + ((5 - count[2]) << step), -2048, 2047)
+        step = self.registers.th_step
+        high = saturate(self.high_acc + (sign(count[1]) << step), -2048, 2047)
+        low = saturate(self.low_acc + (sign(count[2]) << step), -2048, 2047)
         return high, low
 
     def clock_rx(self, t, equalizer, controller):
@@ -432,7 +447,7 @@ class Slicer(Unit):
         compare = self.decide(self.z, high, low) if self.z is not None else None
         first_count = None
         if self.compare is not None:
-            first_count = (self.compare.number, self.compare.upper, self.compare.lower)
+            first_count = (self.compare.number, *self.votes(self.compare))
         self.load(z=equalizer.stages[3], compare=compare, staging=self.compare,
                   levels=level_estimates(high, low),
                   first_count=first_count, second_count=self.first_count)

@@ -41,6 +41,10 @@ module clkrst (
   logic       div4_root;
   logic       rst_n_sync;
   logic       reset_asserted;
+  logic       reset_q;
+  logic       reset_q2;
+  logic       reset_q3;
+  logic       rephase;
   logic       blocked_rx;
   logic       request_seen_q;
   logic       ack_seen_q;
@@ -67,10 +71,26 @@ module clkrst (
   // Divider, held in state D
   assign hold = (state_q == HOLD);
 
+  // The three edges after the synchronized reset ends step the divider into
+  // state D without cutting a clock phase short (A to B, every other state
+  // to D). The divider then has a known state and a fixed phase to the
+  // release, whatever state it powered up in. Two edges would leave
+  // clk_div4 low for one edge only after A, B, D.
+  always_ff @(posedge clk_rx) begin
+    reset_q  <= reset_asserted;
+    reset_q2 <= reset_q;
+    reset_q3 <= reset_q2;
+  end
+
+  assign rephase = ~reset_asserted & (reset_q | reset_q2 | reset_q3);
+
   always_ff @(posedge clk_rx) begin
     if (hold) begin
       div2_q <= 1'b0;
       div4_q <= 1'b0;
+    end else if (rephase) begin
+      div2_q <= 1'b0;
+      div4_q <= div2_q & div4_q;
     end else begin
       div2_q <= ~div2_q;
       div4_q <= div2_q ? div4_q : ~div4_q;
@@ -123,6 +143,8 @@ module clkrst (
   always_ff @(posedge clk_rx) begin
     if (hold) begin
       rx_cycle <= 2'd3;
+    end else if (rephase) begin
+      rx_cycle <= {~(div2_q & div4_q), 1'b1};
     end else begin
       rx_cycle <= rx_cycle + 2'd1;
     end
@@ -160,47 +182,42 @@ module clkrst (
     ack_seen_q     <= apb_ack;
   end
 
-  // Next state. DRAIN ends only at an edge where the divider passes from C
-  // to D, so that neither divided clock is cut short when it stops. The
-  // reasons to stay are listed first, so that an unknown handshake after
-  // power-up lets a four-state simulation reach HOLD.
+  // Next state. The synchronized reset holds the sequencer in DRAIN with the
+  // count cleared, whatever its state, so that the reset alone sets it. DRAIN
+  // ends only at an edge where the divider passes from C to D, so that
+  // neither divided clock is cut short when it stops.
   always_comb begin
-    case (state_q)
-      RUN: begin
-        state_next = reset_asserted ? DRAIN : RUN;
-      end
-      DRAIN: begin
-        if (count_q < DRAIN_EDGES || !blocked_rx || request_seen_q || ack_seen_q || rx_cycle != 2'd2) begin
-          state_next = DRAIN;
-        end else begin
-          state_next = HOLD;
-        end
-      end
-      HOLD: begin
-        state_next = reset_asserted ? HOLD : START;
-      end
-      START: begin
-        if (reset_asserted) begin
-          state_next = DRAIN;
-        end else if (count_q == START_EDGES) begin
+    if (reset_asserted) begin
+      state_next = DRAIN;
+    end else begin
+      case (state_q)
+        RUN: begin
           state_next = RUN;
-        end else begin
+        end
+        DRAIN: begin
+          if (count_q < DRAIN_EDGES || !blocked_rx || request_seen_q || ack_seen_q || rx_cycle != 2'd2) begin
+            state_next = DRAIN;
+          end else begin
+            state_next = HOLD;
+          end
+        end
+        HOLD: begin
           state_next = START;
         end
-      end
-      default: begin
-        state_next = DRAIN;
-      end
-    endcase
+        default: begin
+          state_next = (count_q == START_EDGES) ? RUN : START;
+        end
+      endcase
+    end
   end
 
   // Edges spent in the state
   always_ff @(posedge clk_rx) begin
     state_q <= state_next;
-    if (state_next == state_q) begin
-      count_q <= (count_q == 5'd31) ? count_q : count_q + 5'd1;
-    end else begin
+    if (reset_asserted || state_next != state_q) begin
       count_q <= 5'd0;
+    end else begin
+      count_q <= (count_q == 5'd31) ? count_q : count_q + 5'd1;
     end
   end
 

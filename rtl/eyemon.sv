@@ -7,6 +7,7 @@ module eyemon (
   input  logic         clk_div4,
   input  logic         rst_rx,
   input  logic         rst_div4,
+  input  logic         rx_parity,
   input  logic         test_mode,
   input  logic [159:0] z,
   input  logic [19:0]  dec_hi,
@@ -263,8 +264,30 @@ module eyemon (
   // Results, clk_div4
   // ==========================================================================
 
-  // A bin lasts at least four clk_rx cycles, so each total and its toggle
-  // stay stable over at least one clk_div4 edge.
+  // The toggle and totals are copied only at odd edges (rx_parity low before
+  // the edge), where clk_div4 never rises, so clk_div4 takes them one edge
+  // after they settle in silicon and in zero-delay simulation alike. A bin
+  // lasts at least four clk_rx cycles, so the copies of a bin's totals and
+  // its toggle stay together over at least one clk_div4 edge.
+  logic        result_toggle_held;
+  logic [19:0] upper_total_held;
+  logic [19:0] lower_total_held;
+
+  always_ff @(posedge clk_rx) begin
+    if (rst_rx) begin
+      result_toggle_held <= 1'b0;
+    end else if (~rx_parity) begin
+      result_toggle_held <= result_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (~rx_parity) begin
+      upper_total_held <= upper_total;
+      lower_total_held <= lower_total;
+    end
+  end
+
   logic        result_toggle_div4;
   logic        result_seen;
   logic [19:0] upper_total_div4;
@@ -275,14 +298,14 @@ module eyemon (
       result_toggle_div4 <= 1'b0;
       result_seen        <= 1'b0;
     end else begin
-      result_toggle_div4 <= result_toggle;
+      result_toggle_div4 <= result_toggle_held;
       result_seen        <= result_toggle_div4;
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    upper_total_div4 <= upper_total;
-    lower_total_div4 <= lower_total;
+    upper_total_div4 <= upper_total_held;
+    lower_total_div4 <= lower_total_held;
   end
 
   assign write_now = result_toggle_div4 ^ result_seen;

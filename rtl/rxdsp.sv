@@ -261,6 +261,7 @@ module rxdsp #(
     .clk_div4  (div4_clock),
     .rst_rx    (rst_rx),
     .rst_div4  (rst_div4),
+    .rx_parity (rx_cycle[0]),
     .test_mode (test_mode),
     .z         (z),
     .dec_hi    (dec_hi),

@@ -200,42 +200,71 @@ module slicer #(
   // Threshold loop
   // ==========================================================================
 
-  // Count stage 1, shifted group counts
-  logic [GROUPS-1:0][5:0] count_hi_q;
-  logic [GROUPS-1:0][5:0] count_lo_q;
-  logic [6:0]             five_q;
+  // An upper or middle lane votes on th_hi and a middle or lower lane on
+  // th_lo, +1 when z is at or above its level estimate and -1 below it.
+  // Only the sign of the word's vote moves a threshold, because with four
+  // fraction bits the whole vote overshoots around the four-word loop delay.
+
+  // Count stage 1, group votes
+  logic [GROUPS-1:0][3:0] vote_hi_q;
+  logic [GROUPS-1:0][3:0] vote_lo_q;
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_count
-    logic [2:0] hits_hi;
-    logic [2:0] hits_lo;
+    logic [3:0] above_hi;
+    logic [3:0] below_hi;
+    logic [3:0] above_lo;
+    logic [3:0] below_lo;
+    logic [2:0] ups_hi;
+    logic [2:0] downs_hi;
+    logic [2:0] ups_lo;
+    logic [2:0] downs_lo;
 
-    assign hits_hi = 3'(dec_hi[4*g]) + 3'(dec_hi[4*g+1]) + 3'(dec_hi[4*g+2]) + 3'(dec_hi[4*g+3]);
-    assign hits_lo = 3'(dec_lo[4*g]) + 3'(dec_lo[4*g+1]) + 3'(dec_lo[4*g+2]) + 3'(dec_lo[4*g+3]);
+    assign above_hi = ~dec_lo[4*g +: 4] & ~error_sign[4*g +: 4];
+    assign below_hi = ~dec_lo[4*g +: 4] & error_sign[4*g +: 4];
+    assign above_lo = ~dec_hi[4*g +: 4] & ~error_sign[4*g +: 4];
+    assign below_lo = ~dec_hi[4*g +: 4] & error_sign[4*g +: 4];
+
+    assign ups_hi   = 3'(above_hi[0]) + 3'(above_hi[1]) + 3'(above_hi[2]) + 3'(above_hi[3]);
+    assign downs_hi = 3'(below_hi[0]) + 3'(below_hi[1]) + 3'(below_hi[2]) + 3'(below_hi[3]);
+    assign ups_lo   = 3'(above_lo[0]) + 3'(above_lo[1]) + 3'(above_lo[2]) + 3'(above_lo[3]);
+    assign downs_lo = 3'(below_lo[0]) + 3'(below_lo[1]) + 3'(below_lo[2]) + 3'(below_lo[3]);
 
     always_ff @(posedge clk) begin
-      count_hi_q[g] <= 6'(hits_hi) << step_rx;
-      count_lo_q[g] <= 6'(hits_lo) << step_rx;
+      vote_hi_q[g] <= 4'(ups_hi) - 4'(downs_hi);
+      vote_lo_q[g] <= 4'(ups_lo) - 4'(downs_lo);
     end
   end
 
+  // Count stage 2, word vote to a signed step
+  logic signed [4:0] delta_hi_q;
+  logic signed [4:0] delta_lo_q;
+  logic signed [5:0] total_hi;
+  logic signed [5:0] total_lo;
+  logic signed [4:0] step_up;
+
+  assign total_hi = 6'($signed(vote_hi_q[0])) + 6'($signed(vote_hi_q[1]))
+                  + 6'($signed(vote_hi_q[2])) + 6'($signed(vote_hi_q[3]))
+                  + 6'($signed(vote_hi_q[4]));
+  assign total_lo = 6'($signed(vote_lo_q[0])) + 6'($signed(vote_lo_q[1]))
+                  + 6'($signed(vote_lo_q[2])) + 6'($signed(vote_lo_q[3]))
+                  + 6'($signed(vote_lo_q[4]));
+  assign step_up  = 5'sd1 <<< step_rx;
+
   always_ff @(posedge clk) begin
-    five_q <= 7'd5 << step_rx;
-  end
-
-  // Count stage 2, totals less five
-  logic signed [7:0] delta_hi_q;
-  logic signed [7:0] delta_lo_q;
-  logic        [8:0] total_hi;
-  logic        [8:0] total_lo;
-
-  assign total_hi = 9'(count_hi_q[0]) + 9'(count_hi_q[1]) + 9'(count_hi_q[2])
-                  + 9'(count_hi_q[3]) + 9'(count_hi_q[4]);
-  assign total_lo = 9'(count_lo_q[0]) + 9'(count_lo_q[1]) + 9'(count_lo_q[2])
-                  + 9'(count_lo_q[3]) + 9'(count_lo_q[4]);
-
-  always_ff @(posedge clk) begin
-    delta_hi_q <= 8'(total_hi - 9'(five_q));
-    delta_lo_q <= 8'(9'(five_q) - total_lo);
+    if (total_hi > 6'sd0) begin
+      delta_hi_q <= step_up;
+    end else if (total_hi < 6'sd0) begin
+      delta_hi_q <= -step_up;
+    end else begin
+      delta_hi_q <= '0;
+    end
+    if (total_lo > 6'sd0) begin
+      delta_lo_q <= step_up;
+    end else if (total_lo < 6'sd0) begin
+      delta_lo_q <= -step_up;
+    end else begin
+      delta_lo_q <= '0;
+    end
   end
 
   // Add into each group's replica

@@ -73,9 +73,12 @@ load_ff = 10
 
 # Ports: functional budgets; fe_ counts from fe_clk, fr_ and mac_ from fr_clk
 
+# The front end launches rx_sample from its own PLL clock, so the window
+# counts from the clk_rx pin, not from the registers' mean arrival.
 [[timing.port]]
 name     = "rx_sample*"
 modes    = ["func"]
+against  = "pin"
 input_ns = [0.030, 0.330]
 
 [[timing.port]]
@@ -124,3 +127,10 @@ max    = 6
 [[goal]]
 figure = "bench_preset_load_cycles"
 max    = 5
+
+# Outline at RTL freeze: 52% starting utilization, 1.25 times as tall as
+# wide (136.674 x 170.910 um)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 23359
