@@ -45,14 +45,12 @@ class Onu:
 @dataclass
 class Announcement:
     """signal: words of signal from W(0), or None to run into the next
-    burst; dark: level of the tail after the signal ('bottom' or 'middle');
-    pattern: preamble of bits 1010, or random bits throughout"""
+    burst; dark: level of the tail after the signal ('bottom' or 'middle')"""
     cycle: int
     onu: int
     offset: int
     signal: int = None
     dark: str = "bottom"
-    pattern: bool = False
 
 
 @dataclass
@@ -64,6 +62,7 @@ class Case:
     onus: dict
     announcements: list
     expect: dict = field(default_factory=dict)
+    acquire: dict = None
 
 
 def loop_word(th_step, lms_step, ph_step, gain_step, enables=0xF):
@@ -86,10 +85,8 @@ def workload():
     # bottom and middle level, and 8 ends the case the same way (section 4.6).
     # ONU 0 and ONU 255 cover both ends of the windows, and ONU 5 and ONU 17
     # come back with the values written back by their first bursts (section
-    # 5.5). The preamble is the bit pattern 1010 and TH_STEP is 0, because the
-    # threshold loop has no restoring force inside the eye gaps: on random
-    # bits its thresholds wander off centre, and the skewed level estimates
-    # then drive the sign-sign LMS away from the presets.
+    # 5.5). Every burst carries random bits from W(0), preamble included, and
+    # the threshold loop runs with TH_STEP 2 (section 4.5).
     onus = {
         5:   Onu(20.0, 0.20, 0.04, 1.2, (64, -13, 3, 0, 0), 10, -10, 6, 40),
         0:   Onu(19.0, 0.15, 0.02, 1.0, (64, -10, 2, 0, 0), 9, -9, 9, 12),
@@ -99,16 +96,16 @@ def workload():
         130: Onu(20.0, 0.18, 0.06, 0.9, (64, -12, 2, 0, 0), 10, -11, 14, 120),
     }
     announcements = [
-        Announcement(10, 5, 40, pattern=True),
-        Announcement(1200, 0, 100, pattern=True),
-        Announcement(2300, 255, 200, pattern=True),
-        Announcement(3000, 17, 1100, signal=4 * 1000, pattern=True),
-        Announcement(5000, 88, 400, pattern=True),
-        Announcement(6300, 130, 300, signal=4 * 1100, dark="middle", pattern=True),
-        Announcement(8000, 5, 100, pattern=True),
-        Announcement(8900, 17, 200, signal=4 * 1000, pattern=True),
+        Announcement(10, 5, 40),
+        Announcement(1200, 0, 100),
+        Announcement(2300, 255, 200),
+        Announcement(3000, 17, 1100, signal=4 * 1000),
+        Announcement(5000, 88, 400),
+        Announcement(6300, 130, 300, signal=4 * 1100, dark="middle"),
+        Announcement(8000, 5, 100),
+        Announcement(8900, 17, 200, signal=4 * 1000),
     ]
-    registers = {ADDRESS_PREAMBLE: 64, ADDRESS_LOOP: loop_word(0, 2, 3, 1),
+    registers = {ADDRESS_PREAMBLE: 64, ADDRESS_LOOP: loop_word(2, 2, 3, 1),
                  ADDRESS_LOS_COUNT: 256}
     return Case("workload", 1001, 10300, registers, onus, announcements,
                 expect={"ends": ["next", "next", "next", "loss", "next", "loss", "next",
@@ -211,7 +208,27 @@ def loss():
                         "los_in_preamble": [False, False, True, True]})
 
 
-CASES = {case.__name__: case for case in (workload, same_onu, offsets, loss)}
+def threshold():
+    # Threshold acquisition on a noisy preamble (specification section 4.5).
+    # ONU 70 sends random precoded duobinary bits from W(0), with a level
+    # spacing of 20, no intersymbol interference and Gaussian noise of 2.0 LSB
+    # rms, so the eye centres are +10 and -10. Both thresholds are preset 5
+    # above their centres (th_hi 15, th_lo -5), a quarter of the spacing.
+    # TH_STEP is 2 and the other loops are off. After the preamble (P = 16)
+    # both thresholds must lie within 2 of their centres, and every decision
+    # of the 400 words after it must be correct. The loop runs only in the
+    # preamble, so the values written back after the loss of signal at the
+    # bottom level are those at the end of the preamble.
+    onus = {70: Onu(20.0, 0.0, 0.0, 2.0, (64, 0, 0, 0, 0), 15, -5, 4, 30)}
+    announcements = [Announcement(10, 70, 20, signal=4 * 16 + 400)]
+    registers = {ADDRESS_PREAMBLE: 16, ADDRESS_LOOP: loop_word(2, 2, 2, 2, enables=0x1),
+                 ADDRESS_LOS_COUNT: 32}
+    return Case("threshold", 5005, 260, registers, onus, announcements,
+                expect={"ends": ["loss"], "los_in_preamble": [False]},
+                acquire={"onu": 70, "centres": (10, -10), "tolerance": 2})
+
+
+CASES = {case.__name__: case for case in (workload, same_onu, offsets, loss, threshold)}
 
 
 # ============================================================================
@@ -241,9 +258,8 @@ def schedule(announcements):
 # Samples
 # ============================================================================
 
-def duobinary(rng, count, pattern=0):
+def duobinary(rng, count):
     bits = rng.integers(0, 2, count)
-    bits[:pattern] = 1 - np.arange(min(pattern, count)) % 2
     precoded = np.bitwise_xor.accumulate(bits)
     previous = np.concatenate(([0], precoded[:-1]))
     return bits, precoded + previous - 1
@@ -264,8 +280,7 @@ def samples(case, rows, rng):
             last = 4 * starts[index + 1] * LANES
         else:
             last = first + item.signal * LANES
-        pattern = 4 * case.registers[ADDRESS_PREAMBLE] * LANES if item.pattern else 0
-        bits, levels = duobinary(rng, last - first, pattern)
+        bits, levels = duobinary(rng, last - first)
         sent[first:last] = bits
         channel = np.array([onu.pre_cursor, 1.0, onu.post_cursor])
         shaped = np.convolve(levels, channel)[1:1 + len(levels)]
@@ -373,6 +388,7 @@ def generate(case, folder):
                         words, case.cycles)
     check(case, model, rows, first_uppers)
     reads = [(address, model.apb.read(address)) for address in read_addresses(case)]
+    decisions = acquisition(case, model, outputs, sent) if case.acquire else None
 
     folder.mkdir(parents=True, exist_ok=True)
     files = {
@@ -387,9 +403,43 @@ def generate(case, folder):
                            for b in model.controller.bursts],
         "expect_reads.txt": [f"R {address:04x} {value:08x}" for address, value in reads],
     }
+    if decisions is not None:
+        files["expect_decisions.txt"] = decisions
     for name, lines in files.items():
         (folder / name).write_text("\n".join([HEADER] + lines) + "\n")
     return model, outputs, sent
+
+
+def acquisition(case, model, outputs, sent):
+    """Thresholds at the end of the preamble against the eye centres, and
+    the decisions after it against the bits sent"""
+    onu = case.acquire["onu"]
+    high, low = case.acquire["centres"]
+    tolerance = case.acquire["tolerance"]
+    preamble = 4 * model.registers.preamble
+    lines = []
+    for burst in model.controller.bursts:
+        if burst.onu != onu:
+            continue
+        values = burst.end_values
+        if abs(values.high - high) > tolerance or abs(values.low - low) > tolerance:
+            raise SystemExit(f"{case.name}: burst {burst.index + 1} thresholds {values.high} and "
+                             f"{values.low} after the preamble, centres {high} and {low}")
+        lines.append(f"CENTRE {onu} {high} {low} {tolerance}")
+        number = 4 * burst.start + preamble
+        while number < 4 * (burst.start + burst.length):
+            lane_bits = sent[number * LANES:(number + 1) * LANES]
+            if (lane_bits < 0).any():
+                break
+            bits = sum(int(bit) << i for i, bit in enumerate(lane_bits))
+            (_, _, valid, data), _ = outputs[number // 4 + 3]
+            if not valid or (data >> (20 * (number % 4))) & 0xFFFFF != bits:
+                raise SystemExit(f"{case.name}: word {number} decided wrongly after the preamble")
+            lines.append(f"BITS {number} {bits:05x}")
+            number += 1
+    if not lines:
+        raise SystemExit(f"{case.name}: no burst of ONU {onu}")
+    return lines
 
 
 def bit_errors(burst, outputs, sent):

@@ -392,7 +392,15 @@ module rxdsp_tb;
 
   // Checks the divided clocks at every clk_rx edge: two edges high and two
   // low while running, a longer low only while the divider is held for a
-  // core reset, the restart rules, and the outputs held low in reset.
+  // core reset, the restart rules, and the outputs held low in reset. The
+  // shape is not judged from rst_n sampled high to two edges after the
+  // divider is stepped into state D, because the steps depend on the state
+  // that the divider was in.
+
+  // Edges from rst_n sampled high to the first rise of the divided clocks,
+  // and to the last step of the divider into state D
+  localparam int RELEASE_EDGES = 22;
+  localparam int STEP_EDGES    = 4;
 
   bit  monitors_armed  = 1'b0;
   bit  core_reset_seen = 1'b0;
@@ -410,6 +418,7 @@ module rxdsp_tb;
   bit  release_waiting = 1'b0;
   real release_deadline = 0.0;
   string release_what  = "";
+  event  release_seen;
 
   initial begin : core_reset_fall
     forever begin
@@ -432,7 +441,7 @@ module rxdsp_tb;
   end
 
   function automatic real restart_bound_ns();
-    return 24.0 * rx_period + 7.0 * PCLK_PERIOD;
+    return (RELEASE_EDGES + 5) * rx_period + 7.0 * PCLK_PERIOD;
   endfunction
 
   initial begin : clock_monitor
@@ -448,8 +457,8 @@ module rxdsp_tb;
       #(0.1);
       level = fr_clk;
       if (!monitors_armed) begin
+        run      = (level === previous) ? run + 1 : 1;
         previous = level;
-        run      = 1;
         continue;
       end
 
@@ -461,14 +470,18 @@ module rxdsp_tb;
       end
 
       // Divided clock shape
-      if (level !== previous) begin
+      if (level !== previous && core_reset_seen && rst_n === 1'b1 && e > rst_rise_edge
+          && e <= rst_rise_edge + STEP_EDGES + 3) begin
+        if (level === 1'b1) last_rise_edge = e;
+        run = 1;
+      end else if (level !== previous) begin
         if (level === 1'b1) begin
           if (run > 2) begin
             held_edges = run;
             if (!core_reset_seen) begin
               fail($sformatf("fr_clk held low for %0d edges without a core reset, edge %0d", run, e));
             end else begin
-              if (rst_n !== 1'b1 || e < rst_rise_edge + 4) begin
+              if (rst_n !== 1'b1 || e < rst_rise_edge + 1 + RELEASE_EDGES) begin
                 fail($sformatf("divider released at edge %0d, rst_n rose after edge %0d", e, rst_rise_edge));
               end
               if (last_rise_edge < rst_fall_edge + 15) begin
@@ -507,8 +520,10 @@ module rxdsp_tb;
         restart_late = 1'b1;
       end
 
-      // Outputs in reset
-      if (core_reset_seen && e >= rst_fall_edge + 7) begin
+      // Outputs in reset, from the first fr_clk rise after the sequencer
+      // leaves RUN at edge fall + 3. The divider steps after a short pulse
+      // can delay that rise.
+      if (core_reset_seen && e >= rst_fall_edge + 4 && level === 1'b1 && e == last_rise_edge) begin
         reset_window = 1'b1;
       end
       if (reset_window) begin
@@ -518,6 +533,7 @@ module rxdsp_tb;
           end
           reset_window = 1'b0;
           release_count++;
+          -> release_seen;
         end else begin
           if (mac_ann_ready !== 1'b0) begin
             fail($sformatf("mac_ann_ready high in core reset at clk_rx edge %0d", e));
@@ -565,7 +581,10 @@ module rxdsp_tb;
   end
 
   // One master process performs every transfer, so that its body exists
-  // once. Tasks post a request and wait for the reply.
+  // once. Tasks post a request and wait for the reply. Handshakes between
+  // processes wait on events, because Verilator evaluates every pending
+  // wait() condition at each time step, which made the runs several times
+  // slower.
   int          apb_requested = 0;
   int          apb_completed = 0;
   bit          request_write;
@@ -575,22 +594,31 @@ module rxdsp_tb;
   logic [31:0] reply_data;
   bit          reply_error;
   bit          reply_aborted;
+  real         reply_start_ns;
+  real         reply_end_ns;
+  real         transfer_start_ns;
+  real         transfer_end_ns;
+  event        apb_posted;
+  event        apb_replied;
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data,
                               output bit error, output bit aborted);
     int id;
-    wait (apb_requested == apb_completed);
+    while (apb_requested != apb_completed) @(apb_replied);
     request_write   = write;
     request_address = address;
     request_data    = data;
     request_strobe  = strobe;
     id = apb_requested;
     apb_requested++;
-    wait (apb_completed > id);
+    -> apb_posted;
+    while (apb_completed <= id) @(apb_replied);
     read_data = reply_data;
     error     = reply_error;
     aborted   = reply_aborted;
+    transfer_start_ns = reply_start_ns;
+    transfer_end_ns   = reply_end_ns;
   endtask
 
   // Aborted is set when presetn cuts a transfer, since presetn resets the
@@ -598,7 +626,7 @@ module rxdsp_tb;
   initial begin : apb_master
     int waits;
     forever begin
-      wait (apb_requested > apb_completed);
+      while (apb_requested <= apb_completed) @(apb_posted);
       reply_data    = '0;
       reply_error   = 1'b0;
       reply_aborted = 1'b0;
@@ -609,10 +637,12 @@ module rxdsp_tb;
       if (presetn !== 1'b1) begin
         reply_aborted = 1'b1;
         apb_completed++;
+        -> apb_replied;
         continue;
       end
 
       // Setup phase
+      reply_start_ns = $realtime;
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite  = request_write;
@@ -625,6 +655,7 @@ module rxdsp_tb;
       if (presetn !== 1'b1) begin
         reply_aborted = 1'b1;
         apb_completed++;
+        -> apb_replied;
         continue;
       end
 
@@ -638,8 +669,9 @@ module rxdsp_tb;
           break;
         end
         if (apb_pready === 1'b1) begin
-          reply_data  = apb_prdata;
-          reply_error = apb_pslverr;
+          reply_data   = apb_prdata;
+          reply_error  = apb_pslverr;
+          reply_end_ns = $realtime;
           break;
         end
         waits++;
@@ -651,6 +683,7 @@ module rxdsp_tb;
       end
       if (reply_aborted) begin
         apb_completed++;
+        -> apb_replied;
         continue;
       end
       if (waits == 0) begin
@@ -670,6 +703,7 @@ module rxdsp_tb;
         apb_free_time = $realtime;
       end
       apb_completed++;
+      -> apb_replied;
     end
   end
 
@@ -743,7 +777,7 @@ module rxdsp_tb;
     release_what     = what;
     release_deadline = $realtime + 3000.0;
     release_waiting  = 1'b1;
-    wait (release_count > count_before);
+    while (release_count <= count_before) @(release_seen);
     release_waiting = 1'b0;
   endtask
 
@@ -765,16 +799,20 @@ module rxdsp_tb;
     return 4.0 * PCLK_PERIOD + 0.05;
   endfunction
 
-  // Power-up from whatever state the flops hold
-  task automatic start_up(input real core_low_ns, input real apb_low_ns);
+  // Power-up from whatever state the flops hold. Both resets start
+  // together, and presetn is released apb_after_ns after rst_n, because
+  // DRAIN must see the APB side in its reset state.
+  task automatic start_up(input real core_low_ns, input real apb_after_ns);
     logic [31:0] id;
     real limit;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    #(apb_low_ns);
-    presetn = 1'b1;
     #(core_low_ns);
     rst_n = 1'b1;
+    fork
+      #(apb_after_ns) presetn = 1'b1;
+      #(restart_bound_ns() + 16.0 * rx_period);
+    join
 
     // Outputs are judged only once the reset has acted
     limit = $realtime + 3000.0;
@@ -1106,7 +1144,8 @@ module rxdsp_tb;
     end
   endtask
 
-  bit t0_chosen = 1'b0;
+  bit   t0_chosen = 1'b0;
+  event t0_seen;
 
   // Plays the case in storage from a T0 of its own choice, then reads
   task automatic play_case();
@@ -1135,6 +1174,7 @@ module rxdsp_tb;
     end
     source_mode = SOURCE_CASE;
     t0_chosen   = 1'b1;
+    -> t0_seen;
 
     limit = (abort_cycle >= 0) ? abort_cycle : case_cycles;
     for (int k = 0; k < limit; k++) begin
@@ -1285,6 +1325,8 @@ module rxdsp_tb;
   // exists once. Bursts draw their ONU from onu_pool.
   int    generate_requested = 0;
   int    generate_completed = 0;
+  event  generate_posted;
+  event  generate_done;
   string generate_name;
   int    generate_bursts;
   int    generate_los_percent;
@@ -1301,15 +1343,17 @@ module rxdsp_tb;
     generate_max_signal   = max_signal;
     id = generate_requested;
     generate_requested++;
-    wait (generate_completed > id);
+    -> generate_posted;
+    while (generate_completed <= id) @(generate_done);
   endtask
 
   initial begin : generator
     forever begin
-      wait (generate_requested > generate_completed);
+      while (generate_requested <= generate_completed) @(generate_posted);
       build_case(generate_name, generate_bursts, generate_los_percent, generate_late_percent,
                  generate_max_signal);
       generate_completed++;
+      -> generate_done;
     end
   end
 
@@ -1628,16 +1672,148 @@ module rxdsp_tb;
     if (!ok) return;
     play_case();
     if (name == "workload") report_throughput();
-    if (name == "offsets") report_preset_load();
+    if (name == "offsets") begin
+      report_preset_load();
+      largest_offset();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Largest start offset
+  // --------------------------------------------------------------------------
+
+  // The whole wait of 65535 fr_clk cycles is simulated with the input idle.
+  // The ready, framer and fe_ histories are checked as the wait runs,
+  // because it is longer than the history buffer.
+  task automatic largest_offset();
+    int          transfer;
+    int          start;
+    int          start_edge;
+    int          signal_words;
+    int          los_word;
+    int          last_group;
+    int          count_ready;
+    logic [11:0] idle_codes;
+    logic [11:0] codes;
+    logic [83:0] value;
+    logic [79:0] expected;
+    logic [63:0] wide;
+    logic [63:0] stats;
+    logic [63:0] stats_before;
+
+    signal_words = 40;
+    los_word     = signal_words + 8 - 1;
+    last_group   = los_word / 4;
+    set_onu(90, 64, 0, 0, 10, -10, 13, 101);
+    load_onu(90);
+    stats_before = 64'h0123_0002_0005_0009;
+    write64(STATS_BASE + 16'(8 * 90), stats_before);
+    apb_write(ADDR_LOOP, 32'h0);
+    apb_write(ADDR_LOS_COUNT, 32'd8);
+    apb_write(ADDR_STATUS, 32'h3);
+    source_mode = SOURCE_ZERO;
+    wait_rise(fr_done + 2);
+    idle_codes = seen_fe[fr_done % HISTORY];
+    codes = {1'b0, 7'd101, 4'd13};
+    if (idle_codes == codes) begin
+      fail("largest offset: idle fe_ codes equal the presets of ONU 90, so the switch is not seen");
+    end
+
+    announce(90, 65535, transfer);
+    if (queue_first[ann_transferred - 1] != transfer) begin
+      fail($sformatf("largest offset: announcement waited %0d cycles for mac_ann_ready",
+                     transfer - queue_first[ann_transferred - 1]));
+    end
+    start = transfer + 65535;
+    start_edge = rise_edge_of(transfer) + 4 * 65535;
+    schedule_clear();
+    schedule_add(start_edge, fill_word(20));
+    schedule_add(start_edge + signal_words, '0);
+    source_mode = SOURCE_SCHEDULE;
+    $display("largest offset: transfer at fr_clk rise %0d, burst start expected at rise %0d (clk_rx edge %0d)",
+             transfer, start, start_edge);
+
+    fork
+      begin
+        apb_idle(20);
+        apb_expect(ADDR_STATUS, 32'h200, 32'h303, "largest offset: STATUS early in the wait");
+      end
+      begin
+        wait_rise(start - 40);
+        apb_expect(ADDR_STATUS, 32'h200, 32'h303, "largest offset: STATUS late in the wait");
+      end
+      begin
+        count_ready = 0;
+        for (int k = transfer; k < start + 3; k++) begin
+          wait_rise(k);
+          if (seen_ready[k % HISTORY] !== 1'b0) count_ready++;
+          value = seen_fr[k % HISTORY];
+          if (value[82:80] !== 3'b000 || value[79:0] !== '0) begin
+            fail($sformatf("largest offset: framer active %0d cycles after the transfer: %s", k - transfer,
+                           framer_text(value)));
+          end
+          if (k < start - 2 && seen_fe[k % HISTORY] !== idle_codes) begin
+            fail($sformatf("largest offset: fe_ codes %h at start - %0d, expected the idle %h",
+                           seen_fe[k % HISTORY], start - k, idle_codes));
+          end
+          if (k >= start - 2 && seen_fe[k % HISTORY] !== codes) begin
+            fail($sformatf("largest offset: fe_ codes %h at start - %0d, expected the presets of ONU 90 %h",
+                           seen_fe[k % HISTORY], start - k, codes));
+          end
+        end
+        if (count_ready != 0) begin
+          fail($sformatf("largest offset: mac_ann_ready high in %0d cycles between the transfer and start + 3",
+                         count_ready));
+        end
+      end
+    join
+
+    // Burst from the stated start
+    wait_rise(start + 3 + last_group + 4);
+    if (seen_ready[(start + 3) % HISTORY] !== 1'b1) begin
+      fail("largest offset: mac_ann_ready not high at start + 3");
+    end
+    for (int q = 0; q <= last_group + 1; q++) begin
+      value = seen_fr[(start + 3 + q) % HISTORY];
+      for (int m = 0; m < 4; m++) begin
+        expected[20*m +: 20] = (4 * q + m < signal_words) ? 20'h0 : 20'hF_FFFF;
+      end
+      if (q > last_group) begin
+        if (value !== '0) fail($sformatf("largest offset: framer active after the last group: %s", framer_text(value)));
+      end else if (value !== {1'b0, q == last_group, q == 0, 1'b1, expected}) begin
+        fail($sformatf("largest offset: group %0d is %s, expected %s", q, framer_text(value),
+                       framer_text({1'b0, q == last_group, q == 0, 1'b1, expected})));
+      end
+    end
+    for (int k = start - 2; k <= start + 3 + last_group + 4; k++) begin
+      if (seen_fe[k % HISTORY] !== codes) begin
+        fail($sformatf("largest offset: fe_ codes %h at start + %0d, expected %h", seen_fe[k % HISTORY], k - start,
+                       codes));
+      end
+    end
+
+    // Written back after the loss of signal
+    apb_idle(8);
+    apb_expect(ADDR_STATUS, 32'h2, 32'h303, "largest offset: STATUS after the burst");
+    apb_expect(THRESHOLDS_BASE + 16'(4 * 90), thresholds_entry(90), '1, "largest offset: thresholds written back");
+    read64(TAPS_BASE + 16'(8 * 90), wide);
+    if (wide !== taps_entry(90)) fail($sformatf("largest offset: taps written back as %h", wide));
+    read64(STATS_BASE + 16'(8 * 90), stats);
+    if (stats !== {16'(last_group + 1), 16'h0003, 16'h0005, 16'h000A}) begin
+      fail($sformatf("largest offset: statistics %h, expected %h", stats,
+                     {16'(last_group + 1), 16'h0003, 16'h0005, 16'h000A}));
+    end
+    source_mode = SOURCE_ZERO;
   endtask
 
   // --------------------------------------------------------------------------
   // Threshold loop
   // --------------------------------------------------------------------------
 
-  int walk_decision [256];
-  int walk_high;
-  int walk_low;
+  int          walk_z [20];
+  logic [19:0] walk_bits [256];
+  int          walk_high;
+  int          walk_low;
 
   function automatic int saturate12(input int value);
     if (value > 2047) return 2047;
@@ -1645,44 +1821,73 @@ module rxdsp_tb;
     return value;
   endfunction
 
-  // Every lane sees the same z, so each word is one decision repeated. The
-  // decision of W(j) uses the updates of W(0) to W(j-4).
-  task automatic threshold_walk(input int z, input int high, input int low, input int step,
-                                input int loop_words, input int count);
+  function automatic int sign_of(input int value);
+    return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+  endfunction
+
+  // Every word of the burst is the same, so lane i sees walk_z[i] in every
+  // word. The decisions of W(j) use the thresholds updated from W(0) to
+  // W(j-4), and its error signs the level estimates of the thresholds of
+  // W(j-1), which for W(0) are those held before the switch.
+  task automatic threshold_walk(input int high, input int low, input int before_high, input int before_low,
+                                input int step, input int loop_words, input int count);
     int acc_high;
     int acc_low;
     int update_high [256];
     int update_low  [256];
     int level_high;
     int level_low;
-    bit upper;
-    bit lower;
-    acc_high = high * 16;
-    acc_low  = low * 16;
+    int estimate_high;
+    int estimate_low;
+    int upper_level;
+    int middle_level;
+    int lower_level;
+    int decision;
+    int vote;
+    int votes_high;
+    int votes_low;
+    acc_high      = high * 16;
+    acc_low       = low * 16;
+    estimate_high = before_high;
+    estimate_low  = before_low;
     for (int j = 0; j < count + 4; j++) begin
       if (j >= 4 && j - 4 < loop_words) begin
         acc_high = saturate12(acc_high + update_high[j - 4]);
         acc_low  = saturate12(acc_low + update_low[j - 4]);
       end
       if (j >= count) continue;
-      level_high = acc_high >>> 4;
-      level_low  = acc_low >>> 4;
-      upper = (z >= level_high);
-      lower = (z < level_low) && !upper;
-      walk_decision[j] = upper ? 1 : (lower ? -1 : 0);
-      update_high[j] = ((upper ? 20 : 0) - 5) * (1 << step);
-      update_low[j]  = (5 - (lower ? 20 : 0)) * (1 << step);
+      level_high   = acc_high >>> 4;
+      level_low    = acc_low >>> 4;
+      upper_level  = estimate_high + ((estimate_high - estimate_low) >>> 1);
+      middle_level = (estimate_high + estimate_low) >>> 1;
+      lower_level  = estimate_low - ((estimate_high - estimate_low) >>> 1);
+      votes_high = 0;
+      votes_low  = 0;
+      for (int i = 0; i < 20; i++) begin
+        decision = (walk_z[i] >= level_high) ? 1 : (walk_z[i] < level_low) ? -1 : 0;
+        case (decision)
+          1:       vote = (walk_z[i] < upper_level) ? -1 : 1;
+          0:       vote = (walk_z[i] < middle_level) ? -1 : 1;
+          default: vote = (walk_z[i] < lower_level) ? -1 : 1;
+        endcase
+        if (decision >= 0) votes_high += vote;
+        if (decision <= 0) votes_low += vote;
+        walk_bits[j][i] = (decision == 0);
+      end
+      update_high[j] = sign_of(votes_high) * (1 << step);
+      update_low[j]  = sign_of(votes_low) * (1 << step);
+      estimate_high  = level_high;
+      estimate_low   = level_low;
     end
     walk_high = acc_high >>> 4;
     walk_low  = acc_low >>> 4;
   endtask
 
   // Checks the groups of a burst against the walk and returns the first
-  // word whose decision differs from that of W(0)
+  // word whose bits differ from those of W(0)
   task automatic check_walk(input string what, input int start, input int groups, output int first_change);
     logic [83:0] value;
     logic [19:0] bits;
-    logic [19:0] expected;
     first_change = -1;
     for (int q = 0; q < groups; q++) begin
       value = seen_fr[(start + q + 3) % HISTORY];
@@ -1690,112 +1895,170 @@ module rxdsp_tb;
         fail($sformatf("%s: group %0d not framed: %s", what, q, framer_text(value)));
       end
       for (int m = 0; m < 4; m++) begin
-        bits     = value[20*m +: 20];
-        expected = (walk_decision[4*q + m] == 0) ? '1 : '0;
-        if (bits !== '0 && bits !== '1) begin
-          fail($sformatf("%s: W(%0d) lanes disagree on a constant input: %h", what, 4 * q + m, bits));
-        end
-        if (first_change < 0 && bits !== value_of_first(start)) first_change = 4 * q + m;
-        if (bits !== expected) begin
-          fail($sformatf("%s: W(%0d) decoded %h, expected %h (decision %0d)", what, 4 * q + m, bits, expected,
-                         walk_decision[4*q + m]));
+        bits = value[20*m +: 20];
+        if (first_change < 0 && bits !== seen_fr[(start + 3) % HISTORY][19:0]) first_change = 4 * q + m;
+        if (bits !== walk_bits[4*q + m]) begin
+          fail($sformatf("%s: W(%0d) decoded %h, expected %h", what, 4 * q + m, bits, walk_bits[4*q + m]));
         end
       end
     end
   endtask
 
-  function automatic logic [19:0] value_of_first(input int start);
-    return seen_fr[(start + 3) % HISTORY][19:0];
-  endfunction
+  // Thresholds after the preamble against the eye centres, and the words
+  // after it against the bits sent
+  task automatic check_decisions(input string name);
+    string       path;
+    string       line;
+    int          fd;
+    int          onu;
+    int          centre_high;
+    int          centre_low;
+    int          tolerance;
+    int          number;
+    int          count;
+    int          high;
+    int          low;
+    logic [19:0] bits;
+    logic [31:0] data;
+    logic [83:0] frame;
+
+    path = {case_root, "/", name, "/expect_decisions.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: %s missing", name, path));
+      return;
+    end
+    count = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (!data_line(line)) continue;
+      if ($sscanf(line, "CENTRE %d %d %d %d", onu, centre_high, centre_low, tolerance) == 4) begin
+        apb_read(THRESHOLDS_BASE + 16'(4 * onu), data);
+        high = int'($signed(data[7:0]));
+        low  = int'($signed(data[15:8]));
+        $display("case %s: ONU %0d thresholds %0d and %0d after the preamble, eye centres %0d and %0d", name, onu,
+                 high, low, centre_high, centre_low);
+        if (high > centre_high + tolerance || high < centre_high - tolerance
+            || low > centre_low + tolerance || low < centre_low - tolerance) begin
+          fail($sformatf("case %s: thresholds %0d and %0d not within %0d of the eye centres %0d and %0d", name, high,
+                         low, tolerance, centre_high, centre_low));
+        end
+      end else if ($sscanf(line, "BITS %d %h", number, bits) == 2) begin
+        frame = seen_fr[(case_t0 + number / 4 + 3) % HISTORY];
+        if (frame[80] !== 1'b1 || frame[20*(number % 4) +: 20] !== bits) begin
+          fail($sformatf("case %s: word %0d decoded %h, sent %h", name, number, frame[20*(number % 4) +: 20], bits));
+        end
+        count++;
+      end else begin
+        fail($sformatf("case %s: unread expect_decisions line %s", name, line));
+      end
+    end
+    $fclose(fd);
+    if (count == 0) fail($sformatf("case %s: no decisions to check", name));
+    $display("case %s: %0d words after the preamble checked against the bits sent", name, count);
+  endtask
 
   task automatic test_threshold();
-    int transfer;
-    int start_up_side;
-    int start_low_side;
-    int start_fixed;
-    int change_up;
-    int change_low;
-    int change_fixed;
-    int latency;
-    int offset;
-    int high_up;
-    int low_up;
-    int high_low;
-    int low_low;
+    bit           ok;
+    int           transfer;
+    int           start_first;
+    int           start_walk;
+    int           start_fixed;
+    int           change_first;
+    int           change_walk;
+    int           change_fixed;
+    int           offset;
+    int           high_walk;
+    int           low_walk;
+    logic [119:0] word;
 
     start_up(200.0, 100.0);
-    apb_write(ADDR_LOOP, 32'h0001_0003);
+
+    // Noisy preamble from the model
+    load_case("threshold", ok);
+    if (ok) begin
+      play_case();
+      check_decisions("threshold");
+    end
+
+    // One word in every cycle. A single step down of each threshold turns
+    // lane 0 (z = 9) from middle to upper and lane 1 (z = -11) from lower
+    // to middle, so the first update shows in the decisions.
+    for (int i = 0; i < 20; i++) walk_z[i] = -5;
+    walk_z[0] = 9;
+    walk_z[1] = -11;
+    for (int i = 0; i < 20; i++) word[6*i +: 6] = 6'(walk_z[i]);
+    apb_write(ADDR_LOOP, 32'h0000_0003);
     apb_write(ADDR_PREAMBLE, 32'd8);
     apb_write(ADDR_LOS_COUNT, 32'd0);
-    set_onu(21, 64, 0, 0, 19, -19, 3, 40);
-    set_onu(22, 64, 0, 0, 19, -19, 7, 90);
-    set_onu(23, 64, 0, 0, 19, -19, 11, 17);
+    set_onu(20, 64, 0, 0, 10, -10, 3, 40);
+    set_onu(21, 64, 0, 0, 10, -10, 7, 90);
+    set_onu(23, 64, 0, 0, 10, -10, 11, 17);
+    load_onu(20);
     load_onu(21);
-    load_onu(22);
     load_onu(23);
-    schedule_clear();
-    source_mode = SOURCE_SCHEDULE;
+    constant_word = word;
+    source_mode   = SOURCE_CONSTANT;
 
-    // Upper side: z = 20 against th_hi = 19
-    announce(21, 16, transfer);
-    start_up_side = transfer + 16;
-    schedule_add(rise_edge_of(transfer) + 4 * 16 - 8, fill_word(20));
+    // Loop off, which sets the thresholds that W(0) of the next burst sees
+    announce(20, 12, transfer);
+    start_first = transfer + 12;
+    wait_rise(start_first + 12);
+    apb_write(ADDR_LOOP, 32'h0001_0003);
 
-    // Lower side: z = -20 against th_lo = -19, starting 16 groups later
-    // Presented from the second rise after posting
-    wait_rise(start_up_side + 4);
-    offset = start_up_side + 16 - (fr_done + 2);
-    announce(22, offset, transfer);
-    start_low_side = queue_first[ann_transferred - 1] + offset;
-    if (start_low_side != start_up_side + 16) begin
-      fail($sformatf("threshold: second burst starts at %0d, expected %0d", start_low_side, start_up_side + 16));
+    // Loop on, TH_STEP 3
+    offset = start_first + 64 - (fr_done + 2);
+    if (offset < 8) fail($sformatf("threshold: offset %0d leaves the second burst late", offset));
+    announce(21, offset, transfer);
+    start_walk = queue_first[ann_transferred - 1] + offset;
+    if (start_walk != start_first + 64) begin
+      fail($sformatf("threshold: second burst starts at %0d, expected %0d", start_walk, start_first + 64));
     end
-    schedule_add(rise_edge_of(transfer) + 4 * (start_low_side - transfer), fill_word(-20));
-
-    // Loop disabled: z = 20 stays upper
-    wait_rise(start_low_side + 4);
+    wait_rise(start_walk + 16);
     apb_write(ADDR_LOOP, 32'h0000_0003);
-    announce(23, 12, transfer);
-    start_fixed = transfer + 12;
-    schedule_add(rise_edge_of(transfer) + 4 * 12, fill_word(20));
+
+    // Loop off again
+    offset = start_walk + 64 - (fr_done + 2);
+    if (offset < 8) fail($sformatf("threshold: offset %0d leaves the third burst late", offset));
+    announce(23, offset, transfer);
+    start_fixed = queue_first[ann_transferred - 1] + offset;
+    if (start_fixed != start_walk + 64) begin
+      fail($sformatf("threshold: third burst starts at %0d, expected %0d", start_fixed, start_walk + 64));
+    end
     wait_rise(start_fixed + 3 + 8);
 
     // Decisions against the specification's loop
-    threshold_walk(20, 19, -19, 3, 32, 64);
-    high_up = walk_high;
-    low_up  = walk_low;
-    check_walk("threshold upper side", start_up_side, 16, change_up);
-    threshold_walk(-20, 19, -19, 3, 32, 64);
-    high_low = walk_high;
-    low_low  = walk_low;
-    check_walk("threshold lower side", start_low_side, 16, change_low);
-    threshold_walk(20, 19, -19, 3, 0, 32);
-    check_walk("threshold loop disabled", start_fixed, 8, change_fixed);
-    if (change_fixed >= 0) begin
-      fail($sformatf("threshold: decisions change at W(%0d) with TH_EN = 0", change_fixed));
+    threshold_walk(10, -10, 10, -10, 3, 0, 32);
+    check_walk("threshold loop off", start_first, 8, change_first);
+    threshold_walk(10, -10, 10, -10, 3, 32, 64);
+    high_walk = walk_high;
+    low_walk  = walk_low;
+    if (walk_bits[4] === walk_bits[0] || walk_bits[3] !== walk_bits[0]) begin
+      fail("threshold: the walk does not change the decisions at W(4)");
     end
-    if (seen_fr[(start_up_side + 3) % HISTORY][19:0] !== 20'h0 || seen_fr[(start_low_side + 3) % HISTORY][19:0] !== 20'h0) begin
-      fail("threshold: W(0) not decided against the preset thresholds");
+    check_walk("threshold loop on", start_walk, 16, change_walk);
+    threshold_walk(10, -10, high_walk, low_walk, 3, 0, 32);
+    check_walk("threshold loop off after the loop", start_fixed, 8, change_fixed);
+    if (change_first >= 0 || change_fixed >= 0) begin
+      fail($sformatf("threshold: decisions change at W(%0d) and W(%0d) with TH_EN = 0", change_first, change_fixed));
     end
 
     // Latency from the decisions
-    if (change_up < 0 || change_low < 0) begin
+    if (change_walk < 0) begin
       fail("threshold: no threshold update seen");
     end else begin
-      latency = ((change_up > change_low) ? change_up : change_low) + 1;
-      $display("threshold update first seen at W(%0d) upper side, W(%0d) lower side", change_up, change_low);
-      $display("FIGURE threshold_loop_cycles %0d", latency);
-      if (latency > 6) begin
-        fail($sformatf("threshold_loop_cycles %0d above 6", latency));
+      $display("threshold update first seen at W(%0d)", change_walk);
+      $display("FIGURE threshold_loop_cycles %0d", change_walk + 1);
+      if (change_walk + 1 > 6) begin
+        fail($sformatf("threshold_loop_cycles %0d above 6", change_walk + 1));
       end
     end
 
     // Written-back thresholds
     wait_rise(start_fixed + 16);
-    apb_expect(THRESHOLDS_BASE + 16'd84, {5'b0, 7'd40, 4'd3, 8'(low_up), 8'(high_up)}, '1,
+    apb_expect(THRESHOLDS_BASE + 16'd80, thresholds_entry(20), '1, "threshold: ONU 20 written back");
+    apb_expect(THRESHOLDS_BASE + 16'd84, {5'b0, 7'd90, 4'd7, 8'(low_walk), 8'(high_walk)}, '1,
                "threshold: ONU 21 written back");
-    apb_expect(THRESHOLDS_BASE + 16'd88, {5'b0, 7'd90, 4'd7, 8'(low_low), 8'(high_low)}, '1,
-               "threshold: ONU 22 written back");
+    source_mode = SOURCE_ZERO;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2019,6 +2282,9 @@ module rxdsp_tb;
     // STATUS bits set by traffic
     status_sequence();
 
+    // Accesses that meet the burst controller's own
+    memory_collisions();
+
     // Core in reset
     rst_n = 1'b0;
     #(100.0);
@@ -2039,10 +2305,552 @@ module rxdsp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // APB against the burst controller
+  // --------------------------------------------------------------------------
+
+  // Each step announces the next ONU of a chain of four and places one APB
+  // access around that burst's preset read (fr_clk rise A + 1) or around the
+  // write-back of the burst that it ends (queued at S + 3). The clk_div4 edge
+  // at which the register file takes an access cannot be seen from the
+  // ports, so an access whose transfer spans the event may show either
+  // stated outcome. An access wholly before or after the event must show its
+  // own, and over each sweep the outcome may change only once.
+
+  localparam int MEET_KINDS            = 12;
+  localparam int MEET_SAMPLES          = 64;
+  localparam int MEET_PRESET_THRESHOLDS = 0;
+  localparam int MEET_PRESET_TAPS      = 1;
+  localparam int MEET_PRESET_READ      = 2;
+  localparam int MEET_PRESET_READ_TAPS = 3;
+  localparam int MEET_BACK_THRESHOLDS  = 4;
+  localparam int MEET_BACK_TAPS        = 5;
+  localparam int MEET_BACK_READ        = 6;
+  localparam int MEET_BACK_READ_TAPS   = 7;
+  localparam int MEET_STATS_CLEAR      = 8;
+  localparam int MEET_STATS_WRITE      = 9;
+  localparam int MEET_STATS_READ       = 10;
+  localparam int MEET_OTHER_ENTRY      = 11;
+  localparam int MEET_OTHER_ONU        = 150;
+
+  string meet_name [MEET_KINDS] = '{
+    "preset read, APB write of the thresholds", "preset read, APB write of the taps",
+    "preset read, APB read of the thresholds", "preset read, APB read of the taps",
+    "write-back, APB write of the thresholds", "write-back, APB write of the taps",
+    "write-back, APB read of the thresholds", "write-back, APB read of the taps",
+    "statistics update, APB clear", "statistics update, APB write",
+    "statistics update, APB read", "preset read, APB write of another ONU"};
+
+  int          meet_chain [4] = '{140, 141, 142, 143};
+  int          meet_active = -1;
+  int          meet_start  = 0;
+  logic [31:0] memory_thresholds [256];
+  logic [63:0] memory_taps       [256];
+  logic [31:0] loaded_thresholds [256];
+  logic [63:0] loaded_taps       [256];
+  logic [63:0] known_stats       [256];
+  int          meet_count    [MEET_KINDS];
+  int          meet_spanning [MEET_KINDS];
+  int          meet_seen     [MEET_KINDS][2];
+  real         meet_relative [MEET_KINDS][MEET_SAMPLES];
+  int          meet_outcome  [MEET_KINDS][MEET_SAMPLES];
+
+  function automatic real rise_ns(input int rise);
+    return rx_start_ns + (rise_edge_of(fr_done) + 4 * (rise - fr_done) - 1) * rx_period;
+  endfunction
+
+  function automatic bit meet_single(input int kind);
+    return kind == MEET_PRESET_READ || kind == MEET_PRESET_READ_TAPS || kind == MEET_OTHER_ENTRY;
+  endfunction
+
+  function automatic logic [63:0] statistics_after(input logic [63:0] previous, input int groups);
+    logic [63:0] updated;
+    updated        = previous;
+    updated[15:0]  = saturating_add(previous[15:0], 1);
+    updated[63:48] = (groups > 65535) ? 16'hFFFF : 16'(groups);
+    return updated;
+  endfunction
+
+  function automatic logic [31:0] other_thresholds(input int onu);
+    return {5'b0, 7'(onu_phase[onu] + 17), 4'(onu_gain[onu] ^ 5), 8'(-25), 8'(25)};
+  endfunction
+
+  function automatic logic [63:0] other_taps();
+    logic [63:0] entry;
+    entry = '0;
+    entry[9*2 +: 9] = 9'd3;
+    return entry;
+  endfunction
+
+  function automatic logic [31:0] random_thresholds();
+    return next_random(random_state) & 32'h07FF_FFFF;
+  endfunction
+
+  function automatic logic [63:0] random_taps();
+    return {next_random(random_state), next_random(random_state)} & ((64'h1 << (9 * taps_count)) - 1);
+  endfunction
+
+  task automatic meet_access(input bit write, input logic [15:0] address, input logic [31:0] data, input real at_ns,
+                             output logic [31:0] read_data);
+    bit error;
+    bit aborted;
+    if (at_ns > $realtime) #(at_ns - $realtime);
+    apb_transfer(write, address, data, 4'b1111, read_data, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("APB %s of %h meeting traffic: %s", write ? "write" : "read", address,
+                     aborted ? "aborted" : "PSLVERR"));
+    end
+  endtask
+
+  // Outcome 0 is the one stated for an access before the event, 1 the one
+  // for an access that meets it or comes after, and -1 neither
+  task automatic meet_record(input int kind, input real start_ns, input real end_ns, input real event_ns,
+                             input real before_ns, input real after_ns, input int outcome, input string detail);
+    int n;
+    n = meet_count[kind];
+    if (n < MEET_SAMPLES) begin
+      meet_relative[kind][n] = start_ns - event_ns;
+      meet_outcome[kind][n]  = outcome;
+    end
+    meet_count[kind]++;
+    if (outcome < 0) begin
+      fail($sformatf("%s: neither stated outcome (%s), access from %0.1f to %0.1f ns around the event at %0.1f ns",
+                     meet_name[kind], detail, start_ns, end_ns, event_ns));
+      return;
+    end
+    meet_seen[kind][outcome]++;
+    if (end_ns >= before_ns && start_ns <= after_ns) meet_spanning[kind]++;
+    if (meet_single(kind)) begin
+      if (outcome != 0) fail($sformatf("%s: %s", meet_name[kind], detail));
+      return;
+    end
+    if (end_ns < before_ns && outcome != 0) begin
+      fail($sformatf("%s: access done at %0.1f ns, before the event at %0.1f ns, shows the later outcome (%s)",
+                     meet_name[kind], end_ns, event_ns, detail));
+    end else if (start_ns > after_ns && outcome != 1) begin
+      fail($sformatf("%s: access from %0.1f ns, after the event at %0.1f ns, shows the earlier outcome (%s)",
+                     meet_name[kind], start_ns, event_ns, detail));
+    end
+  endtask
+
+  task automatic meet_step(input int kind, input real delta, input int index);
+    int          onu;
+    int          ending;
+    int          transfer;
+    int          start;
+    int          id;
+    int          groups;
+    int          outcome;
+    real         event_ns;
+    real         before_ns;
+    real         after_ns;
+    real         start_ns;
+    real         end_ns;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] high;
+    logic [31:0] codes_thresholds;
+    logic [63:0] wide;
+    logic [63:0] wide_value;
+    logic [63:0] expected;
+    logic [83:0] frame;
+    logic [79:0] bits;
+    string       detail;
+
+    onu    = meet_chain[index % 4];
+    ending = meet_active;
+    if (kind >= MEET_BACK_THRESHOLDS && kind <= MEET_STATS_READ && ending < 0) begin
+      fail("collision step at the write-back without an active burst");
+      return;
+    end
+    wait_rise(meet_start + 4);
+
+    // New burst's presets in memory
+    if (memory_thresholds[onu] !== thresholds_entry(onu)) begin
+      apb_write(THRESHOLDS_BASE + 16'(4 * onu), thresholds_entry(onu));
+      memory_thresholds[onu] = thresholds_entry(onu);
+    end
+    if (memory_taps[onu] !== taps_entry(onu)) begin
+      write64(TAPS_BASE + 16'(8 * onu), taps_entry(onu));
+      memory_taps[onu] = taps_entry(onu);
+    end
+
+    // Values that the access brings
+    case (kind)
+      MEET_PRESET_THRESHOLDS: begin
+        address = THRESHOLDS_BASE + 16'(4 * onu);
+        value   = other_thresholds(onu);
+      end
+      MEET_PRESET_TAPS: begin
+        address    = TAPS_BASE + 16'(8 * onu) + 16'd4;
+        wide_value = other_taps();
+        value      = wide_value[63:32];
+        apb_write(TAPS_BASE + 16'(8 * onu), wide_value[31:0]);
+      end
+      MEET_PRESET_READ: address = THRESHOLDS_BASE + 16'(4 * onu);
+      MEET_PRESET_READ_TAPS: address = TAPS_BASE + 16'(8 * onu);
+      MEET_BACK_THRESHOLDS: begin
+        address = THRESHOLDS_BASE + 16'(4 * ending);
+        do value = random_thresholds(); while (value == loaded_thresholds[ending]);
+      end
+      MEET_BACK_TAPS: begin
+        address = TAPS_BASE + 16'(8 * ending) + 16'd4;
+        do wide_value = random_taps(); while (wide_value == loaded_taps[ending]);
+        value = wide_value[63:32];
+        apb_write(TAPS_BASE + 16'(8 * ending), wide_value[31:0]);
+      end
+      MEET_BACK_READ: begin
+        address = THRESHOLDS_BASE + 16'(4 * ending);
+        do value = random_thresholds(); while (value == loaded_thresholds[ending]);
+        apb_write(address, value);
+      end
+      MEET_BACK_READ_TAPS: begin
+        address = TAPS_BASE + 16'(8 * ending);
+        do wide_value = random_taps(); while (wide_value == loaded_taps[ending]);
+        write64(address, wide_value);
+      end
+      MEET_STATS_CLEAR, MEET_STATS_WRITE: begin
+        address    = STATS_BASE + 16'(8 * ending) + 16'd4;
+        wide_value = (kind == MEET_STATS_CLEAR) ? 64'h0
+                     : {next_random(random_state), next_random(random_state)} & 64'h7FFF_7FFF_7FFF_7FFF;
+        value      = wide_value[63:32];
+        apb_write(STATS_BASE + 16'(8 * ending), wide_value[31:0]);
+      end
+      MEET_STATS_READ: address = STATS_BASE + 16'(8 * ending);
+      default: begin
+        address = THRESHOLDS_BASE + 16'(4 * MEET_OTHER_ONU);
+        value   = random_thresholds();
+      end
+    endcase
+
+    // Announcement with its events
+    transfer = fr_done + 24;
+    start    = transfer + 8;
+    id       = ann_posted;
+    post_announcement(onu, 8, transfer);
+    if (kind <= MEET_PRESET_READ_TAPS || kind == MEET_OTHER_ENTRY) begin
+      event_ns  = rise_ns(transfer + 1);
+      before_ns = rise_ns(transfer);
+      after_ns  = event_ns;
+    end else begin
+      event_ns  = rise_ns(start + 3);
+      before_ns = event_ns;
+      after_ns  = (kind >= MEET_STATS_CLEAR) ? event_ns + 24.0 * rx_period : event_ns;
+    end
+
+    // The access, with the high half of a wide read right after it
+    meet_access(kind != MEET_PRESET_READ && kind != MEET_PRESET_READ_TAPS && kind != MEET_BACK_READ
+                && kind != MEET_BACK_READ_TAPS && kind != MEET_STATS_READ, address, value, event_ns + delta, data);
+    start_ns = transfer_start_ns;
+    end_ns   = transfer_end_ns;
+    high     = '0;
+    if (kind == MEET_PRESET_READ_TAPS || kind == MEET_BACK_READ_TAPS || kind == MEET_STATS_READ) begin
+      apb_read(address + 16'd4, high);
+    end
+    while (ann_transferred <= id) @(fr_sampled);
+    if (queue_transfer[id] != transfer) begin
+      fail($sformatf("collision step %0d: transfer at rise %0d, expected %0d", index, queue_transfer[id], transfer));
+    end
+    wait_rise(start + 8);
+
+    // Presets that the new burst loaded, from fe_ and the decisions
+    codes_thresholds = '0;
+    codes_thresholds[26:16] = seen_fe[(start - 2) % HISTORY][10:0];
+    for (int k = start - 2; k <= start + 2; k++) begin
+      if (seen_fe[k % HISTORY][10:0] !== codes_thresholds[26:16]) begin
+        fail($sformatf("collision step %0d: fe_ codes change from %h to %h at start + %0d", index,
+                       codes_thresholds[26:16], seen_fe[k % HISTORY][10:0], k - start));
+      end
+    end
+    if (codes_thresholds[26:16] == thresholds_entry(onu) >> 16) begin
+      loaded_thresholds[onu] = thresholds_entry(onu);
+    end else if (kind == MEET_PRESET_THRESHOLDS && codes_thresholds[26:16] == other_thresholds(onu) >> 16) begin
+      loaded_thresholds[onu] = other_thresholds(onu);
+    end else begin
+      loaded_thresholds[onu] = 'x;
+      fail($sformatf("collision step %0d: ONU %0d loaded fe_ codes %h", index, onu, codes_thresholds[26:16]));
+    end
+    bits = seen_fr[(start + 3) % HISTORY][79:0];
+    loaded_taps[onu] = taps_entry(onu);
+    if (kind == MEET_PRESET_TAPS && bits === '1) loaded_taps[onu] = other_taps();
+    for (int q = 0; q < 5; q++) begin
+      frame = seen_fr[(start + 3 + q) % HISTORY];
+      bits  = (loaded_thresholds[onu] === thresholds_entry(onu) && loaded_taps[onu] === taps_entry(onu)) ? '0 : '1;
+      if (frame !== {1'b0, 1'b0, q == 0, 1'b1, bits}) begin
+        fail($sformatf("collision step %0d: group %0d of ONU %0d is %s, expected %s", index, q, onu,
+                       framer_text(frame), framer_text({1'b0, 1'b0, q == 0, 1'b1, bits})));
+      end
+    end
+    if (ending >= 0 && seen_fr[(start + 2) % HISTORY][82:80] !== 3'b101) begin
+      fail($sformatf("collision step %0d: last group of ONU %0d not framed as the end: %s", index, ending,
+                     framer_text(seen_fr[(start + 2) % HISTORY])));
+    end
+
+    // Outcome of the access
+    groups = start - meet_start;
+    case (kind)
+      MEET_PRESET_THRESHOLDS: begin
+        outcome = (loaded_thresholds[onu] === value) ? 0 : (loaded_thresholds[onu] === thresholds_entry(onu)) ? 1 : -1;
+        detail  = $sformatf("loaded thresholds %h", loaded_thresholds[onu]);
+        memory_thresholds[onu] = value;
+      end
+      MEET_PRESET_TAPS: begin
+        outcome = (loaded_taps[onu] === wide_value) ? 0 : 1;
+        detail  = $sformatf("loaded taps %h", loaded_taps[onu]);
+        memory_taps[onu] = wide_value;
+      end
+      MEET_PRESET_READ: begin
+        outcome = (data === thresholds_entry(onu)) ? 0 : 1;
+        detail  = $sformatf("read %h, memory holds %h", data, thresholds_entry(onu));
+      end
+      MEET_PRESET_READ_TAPS: begin
+        outcome = ({high, data} === taps_entry(onu)) ? 0 : 1;
+        detail  = $sformatf("read %h, memory holds %h", {high, data}, taps_entry(onu));
+      end
+      MEET_BACK_THRESHOLDS: begin
+        apb_read(address, data);
+        outcome = (data === loaded_thresholds[ending]) ? 0 : (data === value) ? 1 : -1;
+        detail  = $sformatf("memory %h, written back %h, APB %h", data, loaded_thresholds[ending], value);
+        memory_thresholds[ending] = data;
+      end
+      MEET_BACK_TAPS: begin
+        read64(TAPS_BASE + 16'(8 * ending), wide);
+        outcome = (wide === loaded_taps[ending]) ? 0 : (wide === wide_value) ? 1 : -1;
+        detail  = $sformatf("memory %h, written back %h, APB %h", wide, loaded_taps[ending], wide_value);
+        memory_taps[ending] = wide;
+      end
+      MEET_BACK_READ: begin
+        outcome = (data === value) ? 0 : (data === loaded_thresholds[ending]) ? 1 : -1;
+        detail  = $sformatf("read %h, before %h, written back %h", data, value, loaded_thresholds[ending]);
+      end
+      MEET_BACK_READ_TAPS: begin
+        outcome = ({high, data} === wide_value) ? 0 : ({high, data} === loaded_taps[ending]) ? 1 : -1;
+        detail  = $sformatf("read %h, before %h, written back %h", {high, data}, wide_value, loaded_taps[ending]);
+      end
+      MEET_STATS_CLEAR, MEET_STATS_WRITE: begin
+        read64(STATS_BASE + 16'(8 * ending), wide);
+        expected = statistics_after(wide_value, groups);
+        outcome  = (wide === expected) ? 0 : (wide === wide_value) ? 1 : -1;
+        detail   = $sformatf("memory %h, APB %h, updated %h", wide, wide_value, expected);
+        known_stats[ending] = wide;
+      end
+      MEET_STATS_READ: begin
+        expected = statistics_after(known_stats[ending], groups);
+        outcome  = ({high, data} === known_stats[ending]) ? 0 : ({high, data} === expected) ? 1 : -1;
+        detail   = $sformatf("read %h, before %h, updated %h", {high, data}, known_stats[ending], expected);
+      end
+      default: begin
+        apb_read(address, data);
+        outcome = (data === value) ? 0 : 1;
+        detail  = $sformatf("ONU %0d holds %h, written %h", MEET_OTHER_ONU, data, value);
+      end
+    endcase
+    meet_record(kind, start_ns, end_ns, event_ns, before_ns, after_ns, outcome, detail);
+
+    // Write-back of the ending burst where no access met it
+    if (ending >= 0) begin
+      if (kind != MEET_BACK_THRESHOLDS) begin
+        apb_expect(THRESHOLDS_BASE + 16'(4 * ending), loaded_thresholds[ending], '1,
+                   $sformatf("collision step %0d: thresholds of ONU %0d written back", index, ending));
+        memory_thresholds[ending] = loaded_thresholds[ending];
+      end
+      if (kind == MEET_BACK_READ_TAPS || loaded_taps[ending] !== taps_entry(ending)) begin
+        read64(TAPS_BASE + 16'(8 * ending), wide);
+        if (wide !== loaded_taps[ending]) begin
+          fail($sformatf("collision step %0d: taps of ONU %0d written back as %h, expected %h", index, ending, wide,
+                         loaded_taps[ending]));
+        end
+      end
+      if (kind != MEET_BACK_TAPS) memory_taps[ending] = loaded_taps[ending];
+      if (kind == MEET_STATS_READ) begin
+        read64(STATS_BASE + 16'(8 * ending), wide);
+        if (wide !== statistics_after(known_stats[ending], groups)) begin
+          fail($sformatf("collision step %0d: statistics of ONU %0d %h, expected %h", index, ending, wide,
+                         statistics_after(known_stats[ending], groups)));
+        end
+      end
+      if (kind != MEET_STATS_CLEAR && kind != MEET_STATS_WRITE) begin
+        known_stats[ending] = statistics_after(known_stats[ending], groups);
+      end
+    end
+    meet_active = onu;
+    meet_start  = start;
+  endtask
+
+  task automatic memory_collisions();
+    int  kinds [12] = '{MEET_PRESET_THRESHOLDS, MEET_BACK_THRESHOLDS, MEET_STATS_CLEAR, MEET_PRESET_TAPS,
+                        MEET_BACK_READ, MEET_STATS_WRITE, MEET_BACK_TAPS, MEET_STATS_READ, MEET_BACK_READ_TAPS,
+                        MEET_PRESET_READ, MEET_PRESET_READ_TAPS, MEET_OTHER_ENTRY};
+    real deltas [16] = '{-60.0, -45.0, -38.0, -36.0, -34.0, -32.0, -30.0, -28.0, -26.0, -24.0, -22.0, -20.0,
+                         -18.0, -16.0, -14.0, 10.0};
+    int  index;
+    real low;
+    real high;
+    bit  changed;
+
+    for (int i = 0; i < 4; i++) begin
+      set_onu(meet_chain[i], 64, 0, 0, 10, -10, 2 + 3 * i, 20 + 25 * i);
+      load_onu(meet_chain[i]);
+      memory_thresholds[meet_chain[i]] = thresholds_entry(meet_chain[i]);
+      memory_taps[meet_chain[i]]       = taps_entry(meet_chain[i]);
+      known_stats[meet_chain[i]]       = 64'h0040_0003_0002_0001 << i;
+      write64(STATS_BASE + 16'(8 * meet_chain[i]), known_stats[meet_chain[i]]);
+    end
+    for (int k = 0; k < MEET_KINDS; k++) begin
+      meet_count[k]    = 0;
+      meet_spanning[k] = 0;
+      meet_seen[k][0]  = 0;
+      meet_seen[k][1]  = 0;
+    end
+    apb_write(ADDR_LOOP, 32'h0);
+    apb_write(ADDR_LOS_COUNT, 32'd0);
+    constant_word = fill_word(20);
+    source_mode   = SOURCE_CONSTANT;
+    meet_active   = -1;
+    meet_start    = fr_done;
+
+    // Sweeps of the access against each event
+    index = 0;
+    meet_step(MEET_PRESET_READ, -20.0, index++);
+    foreach (deltas[d]) begin
+      foreach (kinds[i]) begin
+        if (meet_single(kinds[i]) && d % 4 != 1) continue;
+        meet_step(kinds[i], deltas[d], index++);
+      end
+    end
+
+    // Dark input ends the last burst
+    apb_write(ADDR_LOS_COUNT, 32'd4);
+    source_mode = SOURCE_ZERO;
+    apb_idle(20);
+    apb_write(ADDR_STATUS, 32'h3);
+
+    for (int k = 0; k < MEET_KINDS; k++) begin
+      low  = 1.0e9;
+      high = -1.0e9;
+      changed = 1'b0;
+      for (int n = 0; n < meet_count[k] && n < MEET_SAMPLES; n++) begin
+        if (meet_relative[k][n] < low) low = meet_relative[k][n];
+        if (meet_relative[k][n] > high) high = meet_relative[k][n];
+        // Outcomes sorted by start time
+        for (int m = 0; m < meet_count[k] && m < MEET_SAMPLES; m++) begin
+          if (meet_relative[k][m] < meet_relative[k][n] && meet_outcome[k][m] == 1 && meet_outcome[k][n] == 0) begin
+            changed = 1'b1;
+          end
+        end
+      end
+      $display("collision %s: %0d accesses from %0.1f to %0.1f ns about the event, %0d spanning it, outcomes %0d earlier %0d later",
+               meet_name[k], meet_count[k], low, high, meet_spanning[k], meet_seen[k][0], meet_seen[k][1]);
+      if (changed) fail($sformatf("%s: an earlier access shows the later outcome than a later access", meet_name[k]));
+      if (!meet_single(k) && (meet_seen[k][0] == 0 || meet_seen[k][1] == 0)) begin
+        fail($sformatf("%s: the sweep never crossed the event", meet_name[k]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Capture
   // --------------------------------------------------------------------------
 
   logic [63:0] bank_word [4][256];
+
+  function automatic logic [63:0] bank_content(input int first, input int bank, input int n);
+    logic [119:0] word;
+    word = tagged_word(first + 2 * n + ((bank >= 2) ? 1 : 0));
+    return {4'h0, (bank % 2 == 1) ? word[119:60] : word[59:0]};
+  endfunction
+
+  // Reads of the banks while a capture writes them. Each read must return
+  // the word of the previous capture or of the running one, both halves
+  // from one memory read. The first read of each capture is placed just
+  // behind or just ahead of the capture's write address.
+  task automatic captures_during_reads(input int previous_first, input int captures);
+    int          first;
+    int          reads;
+    int          bank    [64];
+    int          entry   [64];
+    real         started [64];
+    real         ended   [64];
+    logic [63:0] seen    [64];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    real         trigger_ns;
+    real         write_ns;
+    int          old_count;
+    int          new_count;
+    int          meeting;
+    int          meeting_word;
+    bit          error;
+    bit          aborted;
+
+    old_count = 0;
+    new_count = 0;
+    meeting   = 0;
+    meeting_word = 0;
+    for (int c = 0; c < captures; c++) begin
+      apb_write(ADDR_CAP_CTRL, 32'h100);
+      apb_write(ADDR_CAP_CTRL, 32'h1);
+      trigger_ns = transfer_end_ns;
+      reads = 0;
+
+      // Reads while the capture runs
+      for (int i = 0; i < 2; i++) begin
+        bank[reads]  = (c + i) % 4;
+        entry[reads] = int'(($realtime - trigger_ns) / (2.0 * rx_period)) + 6 * c + 8;
+        if (entry[reads] < 0) entry[reads] = 0;
+        if (entry[reads] > 255) entry[reads] = 255;
+        apb_transfer(1'b0, CAPTURE_BASE + 16'(16'h800 * bank[reads]) + 16'(8 * entry[reads]), '0, 4'b0000, low,
+                     error, aborted);
+        started[reads] = transfer_start_ns;
+        ended[reads]   = transfer_end_ns;
+        if (error || aborted) fail($sformatf("capture read during a capture failed (bank %0d word %0d)", bank[reads], entry[reads]));
+        apb_read(CAPTURE_BASE + 16'(16'h800 * bank[reads]) + 16'(8 * entry[reads]) + 16'd4, high);
+        seen[reads] = {high, low};
+        reads++;
+        if (i == 0) begin
+          apb_expect_error(1'b1, CAPTURE_BASE + 16'(8 * entry[0]), 32'hFFFF_FFFF, 4'b1111, "write to a capture bank during a capture");
+        end
+      end
+      poll_capture(32'h4, "capture with reads");
+
+      // Start of this capture from its first word
+      read64(CAPTURE_BASE, old_word);
+      first = int'(old_word[23:0]);
+      if (old_word !== bank_content(first, 0, 0)) begin
+        fail($sformatf("capture %0d: bank 0 word 0 %h is not a tagged word", c, old_word));
+      end
+      read64(CAPTURE_BASE + 16'(8 * entry[0]), new_word);
+      if (new_word !== bank_content(first, 0, entry[0])) begin
+        fail($sformatf("capture %0d: bank 0 word %0d %h after a write during the capture", c, entry[0], new_word));
+      end
+
+      for (int r = 0; r < reads; r++) begin
+        old_word = bank_content(previous_first, bank[r], entry[r]);
+        new_word = bank_content(first, bank[r], entry[r]);
+        write_ns = rx_start_ns + (first + 2 * entry[r] + ((bank[r] >= 2) ? 1 : 0) - 1) * rx_period;
+        if (seen[r] === new_word) begin
+          new_count++;
+        end else if (seen[r] === old_word) begin
+          old_count++;
+        end else begin
+          fail($sformatf("capture %0d: bank %0d word %0d read %h during the capture, old %h, new %h", c, bank[r],
+                         entry[r], seen[r], old_word, new_word));
+        end
+        if (started[r] > rx_start_ns + (first - 1) * rx_period && started[r] < rx_start_ns + (first + 510) * rx_period) begin
+          meeting++;
+          if (started[r] < write_ns && ended[r] > write_ns) meeting_word++;
+        end
+      end
+      previous_first = first;
+    end
+    $display("capture reads during %0d captures: %0d old words, %0d new, %0d started while the capture ran, %0d of them spanning the sampling of their own word",
+             captures, old_count, new_count, meeting, meeting_word);
+    if (meeting == 0 || meeting_word == 0) begin
+      fail("capture reads never met the capture's writes");
+    end
+  endtask
 
   task automatic poll_capture(input logic [31:0] expected, input string what);
     logic [31:0] data;
@@ -2172,6 +2980,9 @@ module rxdsp_tb;
                      edge_before, edge_after));
     end
 
+    // Reads that meet the capture writes
+    captures_during_reads(int'(word[23:0]), 6);
+
     // REARM alone starts nothing
     apb_write(ADDR_CAP_CTRL, 32'h100);
     apb_idle(40);
@@ -2247,6 +3058,94 @@ module rxdsp_tb;
     end
   endtask
 
+  function automatic logic [63:0] eye_entry(input int bin, input int words, input bit upper_memory,
+                                            input int z [20]);
+    int  offset;
+    int  count;
+    bit  upper;
+    bit  lower;
+    offset = 2 * bin - 128;
+    count  = 0;
+    for (int lane = 0; lane < 20; lane++) begin
+      upper = (z[lane] >= onu_hi[77]);
+      lower = (z[lane] < onu_lo[77]) && !upper;
+      if (upper_memory && (z[lane] >= offset) != upper) count += words;
+      if (!upper_memory && (z[lane] < offset) != lower) count += words;
+    end
+    return {16'h0, 16'(words), 12'h0, 20'(count)};
+  endfunction
+
+  // Reads of the eye memories while a sweep writes them. Each bin is read
+  // from the upper memory, the lower memory and the upper memory again,
+  // just ahead of the sweep, and must show the previous sweep's word or the
+  // new one, never the old after the new.
+  task automatic eye_reads_during_sweep(input int old_words, input int old_z [20], input int dwell,
+                                        input logic [119:0] pattern);
+    int          new_z [20];
+    int          bin;
+    int          changes;
+    int          old_count;
+    int          new_count;
+    real         start_ns;
+    logic [63:0] word;
+    logic [63:0] mask;
+    logic [31:0] data;
+    int          state [3];
+
+    mask = 64'h0000_FFFF_000F_FFFF;
+    for (int lane = 0; lane < 20; lane++) new_z[lane] = lane_output(pattern, pattern, lane, 77);
+    constant_word = pattern;
+    apb_idle(4);
+    apb_write(ADDR_EYE_DWELL, 32'(dwell));
+    apb_write(ADDR_EYE_CTRL, 32'h1);
+    start_ns  = transfer_start_ns;
+    changes   = 0;
+    old_count = 0;
+    new_count = 0;
+    for (int i = 0; i < 40; i++) begin
+      bin = int'(($realtime - start_ns) / (dwell * rx_period)) + 2 + i % 5;
+      if (bin > 127) break;
+      for (int r = 0; r < 3; r++) begin
+        read64(((r == 1) ? EYE_LOWER_BASE : EYE_UPPER_BASE) + 16'(8 * bin), word);
+        if ((word & mask) === eye_entry(bin, dwell, r != 1, new_z)) begin
+          state[r] = 1;
+          new_count++;
+        end else if ((word & mask) === eye_entry(bin, old_words, r != 1, old_z)) begin
+          state[r] = 0;
+          old_count++;
+        end else begin
+          state[r] = -1;
+          fail($sformatf("eye %s bin %0d read %h during a sweep, old %h, new %h", (r == 1) ? "lower" : "upper",
+                         bin, word, eye_entry(bin, old_words, r != 1, old_z), eye_entry(bin, dwell, r != 1, new_z)));
+        end
+        if (state[r] == 1 && transfer_end_ns < start_ns + (bin + 1) * dwell * rx_period) begin
+          fail($sformatf("eye bin %0d shows the new word before its dwell can have ended", bin));
+        end
+      end
+      if (state[0] == 1 && state[2] == 0) begin
+        fail($sformatf("eye upper bin %0d read new, then old", bin));
+      end
+      if (state[0] == 0 && state[2] == 1) changes++;
+    end
+    forever begin
+      apb_read(ADDR_EYE_CTRL, data);
+      if (data[9]) break;
+      if ($realtime > start_ns + 20000.0) begin
+        fail("eye sweep with reads not done");
+        break;
+      end
+    end
+    for (int b = 0; b < 128; b += 9) begin
+      read64(EYE_UPPER_BASE + 16'(8 * b), word);
+      if ((word & mask) !== eye_entry(b, dwell, 1'b1, new_z)) fail($sformatf("eye upper bin %0d %h after the sweep", b, word));
+      read64(EYE_LOWER_BASE + 16'(8 * b), word);
+      if ((word & mask) !== eye_entry(b, dwell, 1'b0, new_z)) fail($sformatf("eye lower bin %0d %h after the sweep", b, word));
+    end
+    $display("eye reads during a sweep: %0d old words, %0d new, %0d bins seen changing between two reads",
+             old_count, new_count, changes);
+    if (changes == 0) fail("eye reads never met the write of their bin");
+  endtask
+
   task automatic test_eye();
     logic [119:0] pattern;
     int transfer;
@@ -2272,6 +3171,12 @@ module rxdsp_tb;
     eye_sweep(16, 128, 1'b1);
     eye_sweep(8, 24, 1'b1);
     eye_sweep(0, 16, 1'b0);
+
+    // Reads that meet the eye writes
+    for (int s = 0; s < 20; s++) begin
+      pattern[6*s +: 6] = 6'(((s * 11) % 36) - 18);
+    end
+    eye_reads_during_sweep(1, eye_z, 24, pattern);
     source_mode = SOURCE_ZERO;
   endtask
 
@@ -2399,12 +3304,12 @@ module rxdsp_tb;
     #(rise_phase * rx_period);
     rst_n = 1'b1;
     wait_release(count, "long core reset");
-    if (restart_edge != rst_rise_edge + 4) begin
-      fail($sformatf("divided clocks first rise at edge %0d, %0d edges after rst_n was sampled high (expected 3)",
-                     restart_edge, restart_edge - rst_rise_edge - 1));
+    if (restart_edge != rst_rise_edge + 1 + RELEASE_EDGES) begin
+      fail($sformatf("divided clocks first rise at edge %0d, %0d edges after rst_n was sampled high (expected %0d)",
+                     restart_edge, restart_edge - rst_rise_edge - 1, RELEASE_EDGES));
     end
-    if (held_edges < 20) begin
-      fail($sformatf("fr_clk held low for only %0d edges in a long core reset", held_edges));
+    if (held_edges != 3) begin
+      fail($sformatf("fr_clk low for %0d edges before the restart, expected 3 with one edge in HOLD", held_edges));
     end
   endtask
 
@@ -2438,7 +3343,7 @@ module rxdsp_tb;
     fork
       play_traffic();
       begin
-        wait (t0_chosen);
+        while (!t0_chosen) @(t0_seen);
         wait_rise(case_t0 + abort_at - 2);
         apb_transfer(1'b0, ADDR_PREAMBLE, '0, 4'b0000, data, error, aborted);
         if (!error && data !== config_data[1]) begin
@@ -2446,7 +3351,7 @@ module rxdsp_tb;
         end
       end
       begin
-        wait (t0_chosen);
+        while (!t0_chosen) @(t0_seen);
         wait_rise(case_t0 + abort_at - 1);
         #(1.3);
         rst_n = 1'b0;
@@ -2594,7 +3499,7 @@ module rxdsp_tb;
     fork
       play_traffic();
       begin
-        wait (t0_chosen);
+        while (!t0_chosen) @(t0_seen);
         wait_rise(case_t0 + plan_start[0] + 6);
         apb_reset(apb_reset_minimum());
         wait_rise(case_t0 + plan_transfer[1] - 12);
@@ -2697,11 +3602,11 @@ module rxdsp_tb;
         end
       endcase
       wait_release(count, "presetn and rst_n together");
-      if (i != 0 && restart_edge != rst_rise_edge + 4) begin
-        fail($sformatf("divided clocks first rise %0d edges after rst_n was sampled high (expected 3)",
-                       restart_edge - rst_rise_edge - 1));
+      if (i != 0 && restart_edge != rst_rise_edge + 1 + RELEASE_EDGES) begin
+        fail($sformatf("divided clocks first rise %0d edges after rst_n was sampled high (expected %0d)",
+                       restart_edge - rst_rise_edge - 1, RELEASE_EDGES));
       end
-      wait (presetn === 1'b1);
+      if (presetn !== 1'b1) @(posedge presetn);
       apb_idle(4);
       apb_expect(ADDR_PREAMBLE, 32'd64, '1, "PREAMBLE after presetn and rst_n together");
     end
@@ -2806,7 +3711,7 @@ module rxdsp_tb;
       end
       background_accesses();
       if (pulse) begin
-        wait (t0_chosen);
+        while (!t0_chosen) @(t0_seen);
         wait_rise(case_t0 + pulse_at);
         #(random_range(0, 9999) / 1000.0);
         apb_reset(apb_reset_minimum() + random_range(0, 100));
@@ -2845,8 +3750,8 @@ module rxdsp_tb;
 
   task automatic test_random();
     int segments;
-    start_up(random_range(10, 300) + random_range(0, 999) / 1000.0,
-             random_range(45, 300) + random_range(0, 999) / 1000.0);
+    start_up(random_range(41, 300) + random_range(0, 999) / 1000.0,
+             random_range(0, 300) + random_range(0, 999) / 1000.0);
     init_scratch();
     segments = random_range(2, 3);
     for (int i = 0; i < segments; i++) begin
@@ -2868,7 +3773,7 @@ module rxdsp_tb;
     case (name)
       "workload":   return 200.0;
       "same_onu":   return 100.0;
-      "offsets":    return 100.0;
+      "offsets":    return 300.0;
       "loss":       return 100.0;
       "threshold":  return 40.0;
       "apb":        return 100.0;
