@@ -704,7 +704,7 @@ The rules below complete the sections above.
   last words of the ending burst that reach the count stage after the slicer's
   switch edge are not counted, and loss of signal of the ending burst is not
   declared after that edge.
-- At the slicer's switch edge the threshold loop stops adding counts of the
+- At the slicer's switch edge the threshold loop stops adding votes of the
   ending burst.
 - The loss-of-signal freeze blocks loop updates only, never a preset load at
   a switch edge.
