@@ -90,6 +90,7 @@ own-self-test: $(OWN_BUILD)/3_place.v
 	scripts/scan_shift.sh --self-test $(OWN_BUILD)/3_place.v
 	scripts/reset_fourstate.sh --self-test
 	scripts/reset_phase.sh --self-test
+	scripts/crossing_race.sh --self-test
 
 placed-netlist: $(OWN_BUILD)/3_place.v
 
@@ -102,12 +103,15 @@ $(OWN_BUILD)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # The sign-off command and each own check run whatever the others give, and
-# any failure fails the target.
-OWN_CHECKS := scan-shift reset-fourstate reset-phase clock-report crossing-report floorplan-final own-self-test own-cases
+# any failure fails the target. SIGNOFF_ARGS=--record from the environment
+# records the run in runs/signoff.csv; a make variable on the command line
+# would enter every stage digest and rebuild the design.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-shift reset-fourstate reset-phase crossing-race clock-report crossing-report crossing-doc floorplan-final liberty-ports own-self-test own-cases handoff-cases
 
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

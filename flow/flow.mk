@@ -198,11 +198,13 @@ final: eco
 # ----------------------------------------------------------------------------
 # The run number and commit are written into every generated view and into
 # the crossing report document. The commit is the last one that changed the
-# design or its flow, which is the one the database was built from.
-RUN_NUMBER ?=
-RUN_COMMIT ?= $(shell git log -1 --format=%h -- design.json rtl constraints flow 2>/dev/null)
-
+# design or its flow before the database was written, so a database that a
+# dirty tree built must be given its RUN_COMMIT by hand.
 VIEWS_DB    ?= $(FLOW_RESULTS)/6_final.odb
+RUN_NUMBER  ?=
+RUN_COMMIT  ?= $(shell git log -1 --format=%h --before="$$(stat -c %y $(VIEWS_DB) 2>/dev/null)" \
+    -- design.json rtl constraints flow 2>/dev/null)
+
 VIEWS_SPEF  ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_OUT   ?= build/views
 VIEWS_WORK   = $(VIEWS_OUT)/work
@@ -224,7 +226,9 @@ views: final
 # write_timing_model counts an input's driving cell into every arc, the
 # clock port's too, so the Liberty is written from a copy of the func SDC
 # without set_driving_cell. With several corners loaded the fast view gets
-# the slow clock-to-output, so each corner has a session of its own.
+# the slow clock-to-output, so each corner has a session of its own. The
+# kit's extraction rules have one RC corner, so both corners' SPEF are the
+# one extraction of the routed wires.
 write-views:
 	@for file in $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_DB:.odb=.gds) $(VIEWS_DB:.odb=.v); do \
 	    [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; \
@@ -244,8 +248,6 @@ write-views:
 	done
 	cp $(VIEWS_DB:.odb=.gds) $(VIEWS_OUT)/rxdsp.gds
 	cp $(VIEWS_DB:.odb=.v) $(VIEWS_OUT)/rxdsp.v
-	@# The kit's extraction rules have one RC corner, so both corners take the
-	@# one extraction of the routed wires.
 	cp $(VIEWS_SPEF) $(VIEWS_OUT)/rxdsp_slow.spef
 	cp $(VIEWS_SPEF) $(VIEWS_OUT)/rxdsp_fast.spef
 	cp constraints/rxdsp_func.sdc constraints/rxdsp_shift.sdc $(VIEWS_OUT)/

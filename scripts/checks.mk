@@ -98,3 +98,98 @@ own-cases:
 	@grep -F 'FAIL layers: 1 signal nets above M7' $(CHECKS_BUILD)/case_final.log
 	@grep -F 'FAIL vt: SLVT on 66.7% of 3 cells' $(CHECKS_BUILD)/case_final.log
 	@echo "own-cases: 4 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Crossing report document
+# ----------------------------------------------------------------------------
+# Written from the two corner reports of crossing-report, which must be newer
+# than the database that they name.
+CROSSING_DOC := doc/crossing_report.rst
+
+.PHONY: crossing-doc liberty-ports handoff-cases
+
+crossing-doc:
+	$(PYTHON) scripts/crossing_doc.py --slow $(CHECKS_BUILD)/crossing_report_slow.txt \
+	    --fast $(CHECKS_BUILD)/crossing_report_fast.txt --config $(CONFIG) --sdc $(REPORT_SDC) \
+	    --run "$(RUN_NUMBER)" --commit "$(RUN_COMMIT)" --out $(CROSSING_DOC)
+
+# ----------------------------------------------------------------------------
+# Liberty views against the full routed timing
+# ----------------------------------------------------------------------------
+# Each corner's Liberty is compared with a full timing of the routed design
+# at that corner alone, in func mode, with the sign-off run's parasitics.
+LIBERTY_VIEWS    ?= $(VIEWS_OUT)
+LIBERTY_SPEF_DIR ?= build/signoff/full/parasitics
+LIBERTY_CORNERS  := slow:SS fast:FF
+
+LIBERTY_INPUTS = LIBERTY_DB=$(abspath $(VIEWS_DB)) LIBERTY_SDC=constraints/rxdsp_func.sdc
+
+liberty-ports:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for pair in $(LIBERTY_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair##*:}; \
+	    report=$(CHECKS_BUILD)/liberty_ports_$$corner.txt; rm -f $$report; \
+	    $(LIBERTY_INPUTS) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF_DIR))/$$name.spef \
+	    LIBERTY_FILE=$(abspath $(LIBERTY_VIEWS))/rxdsp_$$corner.lib LIBERTY_REPORT=$(CURDIR)/$$report \
+	        $(CHECKS_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/liberty_ports.tcl \
+	        RUN_LOG_NAME_STEM=liberty_ports_$$corner > $(CHECKS_BUILD)/liberty_ports_$$corner.log 2>&1 || status=1; \
+	    grep -E '^Error' $(CHECKS_BUILD)/liberty_ports_$$corner.log; \
+	    sed '/^Arcs by port/,$$d' $$report 2>/dev/null; \
+	    grep '^liberty_ports: ' $$report 2>/dev/null || { echo "liberty-ports: no result at $$corner"; status=1; }; \
+	    echo "liberty-ports: arcs by port in $$report"; echo; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off checks seen to fail on a bad input
+# ----------------------------------------------------------------------------
+# The document generator refuses a cut report, and the port check refuses
+# the fast Liberty against the slow timing, as a view written with both
+# corners loaded would be.
+handoff-cases:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/case_crossing_doc.rst
+	@! $(PYTHON) scripts/crossing_doc.py --slow tests/cases/crossing_report_cut.txt \
+	    --fast tests/cases/crossing_report_cut.txt --config $(CONFIG) --sdc $(REPORT_SDC) \
+	    --run case --commit case --out $(CHECKS_BUILD)/case_crossing_doc.rst > $(CHECKS_BUILD)/case_crossing_doc.log 2>&1
+	@grep -F "crossing_report_cut.txt line 41: unparsed line 'gearbox word and flags" $(CHECKS_BUILD)/case_crossing_doc.log
+	@grep -F "crossing_report_cut.txt: no section 'clk_rx to clk_div4'" $(CHECKS_BUILD)/case_crossing_doc.log
+	@grep -F "crossing_report_cut.txt: no closing count" $(CHECKS_BUILD)/case_crossing_doc.log
+	@[ ! -e $(CHECKS_BUILD)/case_crossing_doc.rst ]
+	@! $(LIBERTY_INPUTS) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF_DIR))/SS.spef \
+	    LIBERTY_FILE=$(abspath $(LIBERTY_VIEWS))/rxdsp_fast.lib LIBERTY_REPORT=$(CURDIR)/$(CHECKS_BUILD)/case_liberty_swapped.txt \
+	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/liberty_ports.tcl \
+	    RUN_LOG_NAME_STEM=case_liberty_swapped > $(CHECKS_BUILD)/case_liberty_swapped.log 2>&1
+	@grep -E '^Liberty +.*rxdsp_fast\.lib \(rxdsp_fast\)' $(CHECKS_BUILD)/case_liberty_swapped.log
+	@grep -E '^FAIL rx_sample: [1-9][0-9]* arcs over their bound' $(CHECKS_BUILD)/case_liberty_swapped.log
+	@grep -E '^FAIL apb_out: [1-9][0-9]* arcs over their bound' $(CHECKS_BUILD)/case_liberty_swapped.log
+	@echo "handoff-cases: 2 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Crossing race and reset result
+# ----------------------------------------------------------------------------
+# The reset result is written from the reset-phase runs on RTL and NETLIST,
+# and names the flow run and commit that made the netlist.
+RESET_DOC := doc/reset_result.rst
+
+.PHONY: crossing-race reset-result
+
+crossing-race:
+	scripts/crossing_race.sh --rtl
+
+reset-result: reset-phase
+	$(PYTHON) scripts/reset_result.py --build $(or $(OWNCHECKS_BUILD),$(OWN_BUILD)) --netlist $(NETLIST) \
+	    --run "$(RUN_NUMBER)" --commit "$(RUN_COMMIT)" --out $(RESET_DOC)
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+# A report for the run records, not a check: it fails only when a database
+# cannot be read or a buffer has no sink.
+.PHONY: hold-buffers
+
+hold-buffers:
+	@mkdir -p $(CHECKS_BUILD)
+	@REPORT_DB=$(abspath $(REPORT_DB)) REPORT_SDC=$(REPORT_SDC) \
+	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
+	    > $(CHECKS_BUILD)/hold_buffers.log 2>&1; status=$$?; \
+	sed -n '/^hold_buffers: /,$$p' $(CHECKS_BUILD)/hold_buffers.log | grep -v '^NOTE'; exit $$status

@@ -474,6 +474,20 @@ proc figure {array index} {
     expr {[info exists values($index)] ? [format %.1f $values($index)] : "none"}
 }
 
+# Worst setup and hold slack over every path from one clock to the other,
+# whichever registers or macro pins it ends at
+proc pair_worst {launch capture} {
+    set worst {}
+    foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                     -path_delay min_max -group_path_count 20] {
+        if {![$end is_check] || [$end is_path_delay]} continue
+        set role [$end check_role]
+        set slack [expr {[$end slack] * 1e12}]
+        if {![dict exists $worst $role] || $slack < [dict get $worst $role]} { dict set worst $role $slack }
+    }
+    return $worst
+}
+
 # ----------------------------------------------------------------------------
 # Table per clock pair
 # ----------------------------------------------------------------------------
@@ -509,16 +523,140 @@ foreach {launch capture} {clk_rx clk_div2 clk_div2 clk_rx clk_rx clk_div4 clk_di
             [llength [lsort -unique [lmap entry $chosen {lindex $entry 2}]]] \
             [figure setup $index] [figure hold $index] [stat $skews min] [stat $skews max]]
     }
+    set index "$launch $capture"
+    set every [pair_worst $launch $capture]
+    foreach role {setup hold} {
+        if {[dict exists $every $role]} {
+            set every_$role [format %.1f [dict get $every $role]]
+        } else {
+            set every_$role none
+        }
+    }
+    out [format "  %-46s %7s %7s %11s %11s" "every path" - - $every_setup $every_hold]
     set faster [expr {min([dict get $period $launch], [dict get $period $capture])}]
     out "  setup relation $shown, one [expr {$faster == [dict get $period $launch] ? $launch : $capture}] cycle"
-    set index "$launch $capture"
     result [expr {$cycle ne "nan" && abs($cycle - $faster) <= 0.01}] relation \
         [format "%s to %s setup edges %s apart, one cycle of the faster clock is %.3f" $launch $capture $shown $faster]
-    result [expr {[info exists setup($index)] && $setup($index) >= 0}] setup \
-        "$launch to $capture worst [figure setup $index] ps at $report_corner"
-    result [expr {[info exists hold($index)] && $hold($index) >= 0}] hold \
-        "$launch to $capture worst [figure hold $index] ps at $report_corner"
+    result [expr {[info exists setup($index)] && $setup($index) >= 0 && $every_setup ne "none" && $every_setup >= 0}] setup \
+        "$launch to $capture worst [figure setup $index] ps at the crossing flops, $every_setup ps over every path at $report_corner"
+    result [expr {[info exists hold($index)] && $hold($index) >= 0 && $every_hold ne "none" && $every_hold >= 0}] hold \
+        "$launch to $capture worst [figure hold $index] ps at the crossing flops, $every_hold ps over every path at $report_corner"
 }
+
+# ----------------------------------------------------------------------------
+# Skew per clock pair
+# ----------------------------------------------------------------------------
+# Both directions of a pair are signed alike, as the second clock's latency
+# minus the first one's, so one range covers every crossing flop pair.
+out ""
+out "Crossing-flop skew per clock pair, second clock's latency minus the first's (ps)"
+out [format "  %-24s %7s %9s %9s" pair flops min max]
+foreach {first second} {clk_rx clk_div2 clk_rx clk_div4 clk_div2 clk_div4} {
+    set flops {}
+    set skews {}
+    foreach entry $crossings {
+        lassign $entry launch capture launch_flop capture_flop data skew
+        if {$launch eq $first && $capture eq $second} {
+            lappend skews $skew
+        } elseif {$launch eq $second && $capture eq $first} {
+            lappend skews [expr {$skew eq "nan" ? "nan" : -$skew}]
+        } else {
+            continue
+        }
+        lappend flops $launch_flop $capture_flop
+    }
+    set flops [llength [lsort -unique $flops]]
+    if {!$flops} {
+        result 0 crossings "no crossing flops between $first and $second"
+        continue
+    }
+    set low  [stat $skews min]
+    set high [stat $skews max]
+    if {$low eq "nan"} {
+        result 0 read "no skew between $first and $second"
+        continue
+    }
+    out [format "  %-24s %7d %+9.1f %+9.1f" "$first and $second" $flops $low $high]
+}
+
+# ----------------------------------------------------------------------------
+# Paths bounded by set_max_delay
+# ----------------------------------------------------------------------------
+# These are the asynchronous crossings (pclk and the reset inputs). Each
+# set_max_delay that the timer holds is traced to the register or port pairs
+# that it bounds, with their worst slack against the bound.
+
+# Startpoints of one data pin that a set_max_delay -from names, as
+# {name clock}, with "port" as the clock of an input
+proc bounded_starts {data from_kind from_names} {
+    set found {}
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+        set name [get_full_name $start]
+        if {[llength [get_ports -quiet $name]]} {
+            if {$from_kind eq "ports" && $name in $from_names} { lappend found [list $name port] }
+            continue
+        }
+        set clock [clock_of $start]
+        if {$from_kind eq "clocks" && $clock in $from_names} {
+            lappend found [list [register_base [get_full_name [get_cells -of_objects $start]]] $clock]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+out ""
+out "Paths bounded by set_max_delay: bound (ps), from, its clock, to, its clock, paths, worst slack (ps)"
+set bounded_rows 0
+foreach line [split $text "\n"] {
+    set words [command_words $line]
+    if {[lindex $words 0] ne "set_max_delay"} continue
+    set bound [lindex $words end]
+    set selection {}
+    set from_kind ""
+    set from_names {}
+    foreach option [lrange $words 1 end-2] value [lrange $words 2 end-1] {
+        if {![regexp {^-(from|to|through)$} $option]} continue
+        lappend selection $option [subst $value]
+        if {$option eq "-from" && [regexp {get_(clocks|ports)} $value -> from_kind]} {
+            set from_names [regexp -all -inline {[^\s\[\]\{\}]+} [regsub -all {get_(clocks|ports)|list} $value " "]]
+        }
+    }
+    if {![string is double -strict $bound] || $from_kind eq ""} {
+        result 0 read "set_max_delay not understood: [string range $line 0 120]"
+        continue
+    }
+    # Clock queries on pins can free the path ends, so each end is read
+    # out before any fan-in is traced.
+    set ends {}
+    foreach end [find_timing_paths {*}$selection -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} continue
+        set target [$end target_clk]
+        lappend ends [list [get_full_name [$end pin]] [expr {$target eq "NULL" ? "none" : [get_name $target]}] \
+            [expr {[$end slack] * 1e12}]]
+    }
+    array unset bounded
+    foreach end $ends {
+        lassign $end data to_clock slack
+        set data [sta::find_pin $data]
+        set to [register_base [get_full_name [get_cells -of_objects $data]]]
+        set starts [bounded_starts $data $from_kind $from_names]
+        if {![llength $starts]} { set starts [list [list unresolved none]] }
+        foreach start $starts {
+            set key [concat $start [list $to $to_clock]]
+            if {![info exists bounded($key)]} { set bounded($key) [list 0 $slack] }
+            lassign $bounded($key) count worst
+            set bounded($key) [list [incr count] [expr {min($worst, $slack)}]]
+        }
+    }
+    foreach key [lsort [array names bounded]] {
+        lassign $key from from_clock to to_clock
+        lassign $bounded($key) count worst
+        out [format "  %9.3f %-34s %-8s %-40s %-8s %5d %+10.1f" $bound $from $from_clock $to $to_clock $count $worst]
+        incr bounded_rows
+        if {$from eq "unresolved"} { result 0 read "a path bounded at $bound ps into $to has no startpoint from [join $from_names]" }
+    }
+}
+result [expr {$bounded_rows > 0}] bounded "$bounded_rows register or port pairs bounded by set_max_delay"
 
 # ----------------------------------------------------------------------------
 # Crossing flops by group

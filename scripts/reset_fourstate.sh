@@ -75,27 +75,45 @@ run_netlist() {
   simulate "$work" "$netlist"
 }
 
-# Self-test: a divider that HOLD does not clear keeps its power-up X, so
-# fe_clk and fr_clk stay unknown. The check must fail.
+# Self-test: two broken copies of the clock and reset unit, each of which
+# must fail with its own unknown output. A divider that neither HOLD nor the
+# release clears keeps its power-up X on fe_clk and fr_clk. A sequencer that
+# the reset neither sets nor clears keeps its power-up X in the reset
+# request, and so on mac_ann_ready.
 self_test() {
   local work=$build/reset_fourstate/self_test
   mkdir -p "$work"
-  python3 - "$root/rtl/clkrst.sv" "$work/clkrst_no_clear.sv" <<'PY' || fail "self-test: divider hold not found"
+  python3 - "$root/rtl/clkrst.sv" "$work" <<'PY' || fail "self-test: clkrst.sv lines to break not found"
 import sys
 text = open(sys.argv[1]).read()
-held = "      div2_q <= 1'b0;\n      div4_q <= 1'b0;\n"
-free = "      div2_q <= ~div2_q;\n      div4_q <= div2_q ? div4_q : ~div4_q;\n"
-if text.count(held) != 1:
-    sys.exit(1)
-open(sys.argv[2], "w").write(text.replace(held, free))
+cleared = ("    if (hold) begin\n      div2_q <= 1'b0;\n      div4_q <= 1'b0;\n"
+           "    end else if (rephase) begin\n      div2_q <= 1'b0;\n      div4_q <= div2_q & div4_q;\n"
+           "    end else begin\n")
+state = "    if (reset_asserted) begin\n      state_next = DRAIN;\n"
+count = "    if (reset_asserted || state_next != state_q) begin\n"
+for line in (cleared, state, count):
+    if text.count(line) != 1:
+        sys.exit(1)
+open(sys.argv[2] + "/clkrst_divider_free.sv", "w").write(text.replace(cleared, "    begin\n"))
+unset = text.replace(state, state.replace("reset_asserted", "1'b0"))
+unset = unset.replace(count, count.replace("reset_asserted || ", ""))
+open(sys.argv[2] + "/clkrst_sequencer_unset.sv", "w").write(unset)
 PY
-  RTL_OVERRIDE[rtl/clkrst.sv]=$work/clkrst_no_clear.sv
-  if ( build=$work/run; mkdir -p "$build/cells"; run_rtl ) > "$work/run.log" 2>&1; then
-    cat "$work/run.log"
-    fail "self-test: the divider without clear passed"
-  fi
-  grep -m 4 'FAIL\|unknown at' "$work/run.log"
-  echo "reset_fourstate: self-test PASS, the divider without clear fails"
+  local bad output
+  for bad in divider_free:fe_clk sequencer_unset:mac_ann_ready; do
+    output=${bad#*:}
+    bad=${bad%%:*}
+    RTL_OVERRIDE[rtl/clkrst.sv]=$work/clkrst_$bad.sv
+    if ( build=$work/$bad; mkdir -p "$build/cells"; run_rtl ) > "$work/$bad.log" 2>&1; then
+      cat "$work/$bad.log"
+      fail "self-test: the copy $bad passed"
+    fi
+    grep -q "^reset_fourstate: $output unknown at edge" "$work/$bad.log" \
+      || { cat "$work/$bad.log"; fail "self-test: the copy $bad failed without $output unknown"; }
+    grep -m 3 'unknown at\|FAIL,' "$work/$bad.log"
+    echo "reset_fourstate: self-test, the copy $bad fails"
+  done
+  echo "reset_fourstate: self-test PASS, both broken copies fail"
 }
 
 # ----------------------------------------------------------------------------

@@ -100,3 +100,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The chip top's abstract of the block, written by make views and committed
+# in views/
+
+[[rebuilt]]
+committed = "views/rxdsp.lef"
+built     = "build/views/rxdsp.lef"
+
+[[rebuilt]]
+committed = "views/rxdsp_slow.lib"
+built     = "build/views/rxdsp_slow.lib"
+
+[[rebuilt]]
+committed = "views/rxdsp_fast.lib"
+built     = "build/views/rxdsp_fast.lib"
