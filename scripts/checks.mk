@@ -193,3 +193,13 @@ hold-buffers:
 	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
 	    > $(CHECKS_BUILD)/hold_buffers.log 2>&1; status=$$?; \
 	sed -n '/^hold_buffers: /,$$p' $(CHECKS_BUILD)/hold_buffers.log | grep -v '^NOTE'; exit $$status
+
+# Worst setup path per class and clock pair at SS, for the run records
+.PHONY: setup-classes
+
+setup-classes:
+	@mkdir -p $(CHECKS_BUILD)
+	@REPORT_DB=$(abspath $(REPORT_DB)) REPORT_SPEF=$(abspath $(REPORT_SPEF)) REPORT_SDC=$(REPORT_SDC) \
+	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/setup_classes.tcl RUN_LOG_NAME_STEM=setup_classes \
+	    > $(CHECKS_BUILD)/setup_classes.log 2>&1; status=$$?; \
+	sed -n '/^setup_classes: /,$$p' $(CHECKS_BUILD)/setup_classes.log; exit $$status
