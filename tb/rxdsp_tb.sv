@@ -3313,6 +3313,46 @@ module rxdsp_tb;
     end
   endtask
 
+  // Minimum pulse from a clk_rx or pclk edge. The APB slave can see the core
+  // reset state no earlier than the second pclk rise after rst_n falls. Its
+  // report then passes two clk_rx flops, and HOLD, START and the first rise
+  // take one edge each, so the divided clocks first rise at least 4 edges
+  // after the first clk_rx edge that follows that pclk rise.
+  localparam int REPORT_EDGES = 4;
+
+  task automatic minimum_core_reset(input bit after_pclk, input real delay_ns);
+    int count;
+    int report_edge;
+    count = release_count;
+    if (after_pclk) begin
+      @(posedge pclk);
+    end else begin
+      @(posedge clk_rx);
+    end
+    #(delay_ns);
+    fork
+      begin
+        rst_n = 1'b0;
+        #(core_reset_minimum());
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        @(posedge clk_rx);
+        report_edge = rx_edge;
+      end
+    join
+    wait_release(count, "minimum core reset");
+    if (restart_edge < report_edge + REPORT_EDGES) begin
+      fail($sformatf("divided clocks first rise at edge %0d, before edge %0d, the earliest after the APB slave reports",
+                     restart_edge, report_edge + REPORT_EDGES));
+    end
+    if (after_pclk) begin
+      $display("minimum core reset %0.2f ns after pclk: first rise %0d edges after the earliest allowed",
+               delay_ns, restart_edge - report_edge - REPORT_EDGES);
+    end
+  endtask
+
   task automatic play_generated(input string name, input int bursts, input int los_percent, input int late_percent,
                                 input int max_signal);
     generate_case(name, bursts, los_percent, late_percent, max_signal);
@@ -3446,12 +3486,14 @@ module rxdsp_tb;
       wait_release(count, "accesses after reset");
     end
 
-    // Minimum-length pulses
-    for (int i = 0; i < 6; i++) begin
+    // Minimum-length pulses at clk_rx phases, then just after pclk rises
+    for (int i = 0; i < 9; i++) begin
       apb_write(ADDR_PREAMBLE, 32'd99);
-      @(posedge clk_rx);
-      #(phases[i] * rx_period);
-      core_reset(core_reset_minimum());
+      if (i < 6) begin
+        minimum_core_reset(1'b0, phases[i] * rx_period);
+      end else begin
+        minimum_core_reset(1'b1, 0.05 + 0.35 * (i - 6));
+      end
       apb_idle(6);
       apb_expect(ADDR_PREAMBLE, 32'd64, '1, "PREAMBLE after a minimum-length core reset");
     end
