@@ -146,7 +146,7 @@ routed-picture:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final
 # ----------------------------------------------------------------------------
-.PHONY: cts hold grt route eco-func eco final views
+.PHONY: cts hold grt route eco-func eco eco-vt-func eco-vt final views
 
 BACKEND_CORES := 12
 CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
@@ -190,8 +190,25 @@ eco: eco-func
 	    ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
 	    ECO_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb,5_route.odb)
 
-final: eco
-	$(call run_stage,final,$(FINAL_INPUTS),Design,eco,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+# Hold misses that the sign-off parasitics of an earlier run show on the same
+# wires are mended by swapping launch registers to RVT (flow/eco_vt.tcl).
+# Each mode takes a session of its own. The first make signoff of a clean
+# checkout has no such parasitics, so the second one applies the swaps.
+ECO_VT_SPEF = $(CURDIR)/build/signoff/full/parasitics/FF.spef
+ECO_VT_RUN  = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+    ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(ECO_VT_SPEF)
+ECO_VT_INPUTS = flow/backend.mk flow/eco_vt.tcl $(wildcard $(ECO_VT_SPEF))
+
+eco-vt-func: eco
+	$(call run_stage,eco-vt-func,$(ECO_VT_INPUTS) constraints/rxdsp_func.sdc,Design,eco,$(ECO_VT_RUN) \
+	    RUN_LOG_NAME_STEM=5_6_eco_vt_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc,5_route.odb)
+
+eco-vt: eco-vt-func
+	$(call run_stage,eco-vt,$(ECO_VT_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-vt-func,$(ECO_VT_RUN) \
+	    RUN_LOG_NAME_STEM=5_7_eco_vt_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc,5_route.odb)
+
+final: eco-vt
+	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-vt,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

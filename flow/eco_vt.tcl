@@ -1,0 +1,59 @@
+# ============================================================================
+# eco_vt.tcl  Slower launch cells for hold misses left after routing
+# ============================================================================
+# The ECO routes the design again after its last hold repair, and the
+# sign-off extraction gives the fast corner more clock delay than the flow's
+# own, so a few hold misses of a picosecond or so can remain. Each is mended
+# by swapping the launch register of a divided clock for its RVT twin, which
+# has the same footprint and pins, so no wire changes. The misses are read
+# with the fast-corner parasitics of an earlier sign-off run of the same
+# wires (ECO_SPEF); without them nothing changes. Run through the flow's run
+# target with ECO_DB, ECO_OUT, the fast corner alone and ECO_SDC, one mode a
+# session.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+
+if {$::env(CORNERS) ne "fast"} {
+    error "eco_vt: hold is judged at the fast corner alone, not $::env(CORNERS)"
+}
+set margin 2.0
+set block  [ord::get_db_block]
+set swapped {}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+if {$spef eq "" || ![file readable $spef]} {
+    puts "eco_vt: no sign-off parasitics at '$spef', database written unchanged"
+    write_db $::env(ECO_OUT)
+    exit 0
+}
+foreach sdc [list $::env(ECO_SDC)] {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    puts "eco_vt: [file tail $sdc]"
+    report_worst_slack -min -digits 1
+
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        set clock [get_name [get_property $path startpoint_clock]]
+        if {$clock ni {clk_div2 clk_div4}} continue
+        set inst   [sta::sta_to_db_inst [get_cells -of_objects $start]]
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master] && ![string match *_ASAP7_75t_SL $master]} continue
+        regsub {_ASAP7_75t_S?L$} $master _ASAP7_75t_R twin
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin_master eq "NULL"} continue
+        puts [format "eco_vt: %s %s to %s, hold %.1f ps at %s" [$inst getName] $master $twin \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        $inst swapMaster $twin_master
+        lappend swapped [$inst getName]
+    }
+    report_worst_slack -min -digits 1
+}
+
+puts "eco_vt: [llength $swapped] launch cells swapped to RVT"
+write_db $::env(ECO_OUT)
