@@ -868,11 +868,17 @@ preset load                    address, read and data register give 3
 minimum start offset           preset load (3) plus the front end's capture
                                and latency (2) give 5
 mac_ann_ready low time         from A to S + 3, at least 8 clk_div4 cycles
-rx_sample window               the bus is stable from 330 ps to 833 ps after
-                               the pin edge. The falling-edge register samples
-                               at 402 ps plus its insertion delay, which leaves
-                               setup and hold margin for any insertion delay
-                               from 0 to about 400 ps
+rx_sample window               the bus is stable from 330 ps to 833.8 ps
+                               after the pin edge. The falling-edge register
+                               samples at 401.9 ps plus its insertion delay L
+                               from the pin. Setup margin is 401.9 + L - 330
+                               less the input wire, setup time and 24.1 ps of
+                               uncertainty, and hold margin 401.9 - L + 30
+                               plus the input wire, less hold time and 10 ps.
+                               Both are positive for L from 0 to about 400 ps.
+                               Run 9 measured +258.6 ps setup and +109.8 ps
+                               hold at SS, and +171.9 ps setup and +236.5 ps
+                               hold at FF
 outline                        (6,337.5 um2 of cells + 5,286.9 um2 of SRAMs)
                                / 0.52 + 625 um2 gives a core of 22,980 um2,
                                136.674 x 170.910 um with a 0.54 um core inset
