@@ -1,19 +1,19 @@
 name,figure,value
 rxdsp,bench_preset_load_cycles,3
-rxdsp,bench_sustained_end_ns,19333
-rxdsp,bench_sustained_start_ns,2891
+rxdsp,bench_sustained_end_ns,19331
+rxdsp,bench_sustained_start_ns,2890
 rxdsp,bench_symbols_per_cycle,20
 rxdsp,bench_threshold_loop_cycles,5
-rxdsp,cell_area_um2,7125.71
+rxdsp,cell_area_um2,7106.32
 rxdsp,core_area_um2,23027.9
 rxdsp,die_area_um2,23359
 rxdsp,excepted_endpoints,184
 rxdsp,exceptions,19
-rxdsp,hold_slack_ns,0.00372
+rxdsp,hold_slack_ns,0.002335
 rxdsp,max_delays_ns,14.0188
 rxdsp,period_ns,0.803755
-rxdsp,power_mw,60.0984
-rxdsp,setup_slack_ns,0.013089
-rxdsp,synth_cells,48697
-rxdsp,timed_endpoints,27042
-rxdsp,wire_length_um,293605
+rxdsp,power_mw,60.6668
+rxdsp,setup_slack_ns,0.004221
+rxdsp,synth_cells,48638
+rxdsp,timed_endpoints,27090
+rxdsp,wire_length_um,291635
