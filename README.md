@@ -6,74 +6,72 @@ equalizes them with a five-tap feed-forward filter, decides each symbol on
 three levels, decodes precoded duobinary to bits and gears the bits out to the
 framer at 80 per 311.04 MHz cycle. A burst controller loads each ONU's presets
 before its preamble and writes the converged values back at burst end. The
-block is one flat level, `rxdsp`, in ASAP7 with nine SRAM macros.
+block is one flat level, `rxdsp`, in ASAP7 with nine SRAM macros. Since there
+is no hierarchy, the flat timing of the block is the sign-off timing itself.
 
-![Routed layout, run 6](doc/img/rxdsp_routed.png)
+![Routed layout, run 9](doc/img/rxdsp_routed.png)
 
-The picture shows the routed design of run 6 (commit adcc3c3): capture
+The picture shows the routed design of run 9 (commit a5e38f4): capture
 banks along the north edge, the per-ONU and eye memories along the south
 edge, the PLL keep-out at the north-west corner and the M9 straps. Signal
 wires are on M2 to M7 only.
 
 ## Status
 
-The design is not signed off. It is routed to GDS at the mission clock, and
-`signoff run` has run in full in both modes on the result (run 6). Its
-verdict is SIGNOFF OPEN: 27 checks pass, and the one open item is the
-rx_sample input budget, where the locked limit counts from the mean clock
-arrival and the requirement from the clk_rx pin. Every check that fails is
-listed in signoff/pending with its figure and cause, and the own checks that
-fail are listed there under keys without a colon. The
-table below gives the targets and the measured results.
+Release 1.0. The design is routed to GDS at the locked outline, and the clean-checkout `make signoff` of run 9 gave SIGNOFF PASS: all 29 checks of the sign-off command pass, in both modes at SS, TT and FF. The block is nevertheless not signed off as a whole, because four of the project's own checks still miss and stand in signoff/pending (listed under Open below). `signoff run --release` on the same build gave @RELEASE@.
 
-Every figure comes from run 6 (runs/run06_signoff.rst), built from commit
-adcc3c3: bench, coverage, mutants, layout, timing and power from its
-`signoff run`, and the clock, crossing and floorplan figures from the own
-checks on its final database. Timing is with extracted parasitics and 5%
-OCV. The SRAM timing views are typical-only, so paths through the SRAMs,
-power and drop are estimates.
+Every figure below comes from run 9 (runs/run09_closing.rst), built from
+commit a5e38f4 (design and flow; RTL frozen at 51ab13b) in a clean clone
+with an empty build folder: bench, coverage, mutants, layout, timing and
+power from its `signoff run --record`, and the clock, crossing and
+floorplan figures from the own checks of its `make signoff`. Timing is with
+extracted parasitics and 5% OCV. The SRAM timing views are typical-only, so
+paths through the SRAMs, power and drop are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput at the framer port | 20 symbols per clk_rx cycle | 20 | bench run workload |
 | threshold-acquisition loop | 6 clk_rx cycles or fewer | 5 | bench run threshold |
 | announcement to presets loaded | 5 clk_div4 cycles or fewer | 3 | bench run offsets |
-| RTL lines and branches covered | 90% | 97.2% and 94.5% | sign-off coverage |
+| RTL lines and branches covered | 90% | 98.0% and 95.5% | sign-off coverage |
 | mutants caught | 85% and 70% (control) | 100% and 100% | sign-off mutants |
-| outline | 52% starting utilization, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off placement |
-| placed cells | about 50,000 | 50,425 | sign-off placement |
-| setup, both modes, SS TT FF | met | +13.1 ps worst | sign-off slack |
-| hold, both modes, SS TT FF | met | +3.7 ps worst | sign-off slack |
-| insertion delay, clk_rx | 350 ps | 318.8 ps at SS, 193.7 at FF | clock-report |
-| insertion delay, clk_div2 | 420 ps | 348.1 ps at SS, 206.4 at FF | clock-report |
-| insertion delay, clk_div4 | 420 ps | 380.0 ps at SS, 239.0 at FF | clock-report |
-| skew within each domain | 80 ps | clk_rx 61.6, clk_div2 23.3, clk_div4 40.8 ps at SS | clock-report |
-| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -47.9 to 49.3 ps at SS, -24.9 to 27.1 at FF | clock-report |
-| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -74.4 to 70.9 ps at SS, -55.0 to 51.6 at FF | clock-report |
-| SLVT share | 35% of cells | 4.5% of 50,425 cells | floorplan-final |
-| starting utilization | 52% | 51.9% | floorplan-final |
-| static IR drop | 3% per rail | 1.91% (13.4 mV) | sign-off ir |
-| power at the workload | reported | 60.1 mW | sign-off power |
+| outline | 23,359 um2, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off goals |
+| placed cells | about 50,000 | 50,286 | sign-off placement |
+| setup, both modes, SS TT FF | met | +4.2 ps worst (func, SS) | sign-off slack |
+| hold, both modes, SS TT FF | met | +2.3 ps worst (FF) | sign-off slack |
+| rx_sample window from the clk_rx pin | 30 to 330 ps | met | sign-off sdc |
+| insertion delay, clk_rx | 350 ps | 317.7 ps at SS, 190.4 at FF | clock-report |
+| insertion delay, clk_div2 | 420 ps | 353.2 ps at SS, 215.2 at FF | clock-report |
+| insertion delay, clk_div4 | 420 ps | 386.3 ps at SS, 244.0 at FF | clock-report |
+| skew within each domain | 80 ps | clk_rx 65.4, clk_div2 46.3, clk_div4 40.9 ps at SS | clock-report |
+| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -29.2 to 55.2 ps at SS, -17.5 to 35.1 at FF | clock-report |
+| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -77.1 to **84.6** ps at SS (missed), -53.2 to 59.6 at FF | clock-report |
+| SLVT share | 35% of cells | 4.1% of 50,286 cells | floorplan-final |
+| starting utilization | 52% | 51.8% | floorplan-final |
+| static IR drop | 3% per rail | 1.78% (12.5 mV), worst rail | sign-off ir |
+| power at the workload | reported | 60.7 mW | sign-off power |
 | router markers, DRC | none | 0, 0 | sign-off routing, drc |
+| hold buffers | as few as the tree allows | 2,728 (641 on clk_rx to divided-clock paths) | hold-buffers |
 
 ### Closed
 
-- RTL, reference model and bench: 16 of 16 bench items, both latency bounds and the throughput on RTL and on the final netlist, coverage 97.2% of lines and 94.5% of branches with no exclusion of the project (the command leaves out 5 points in constant functions), every mutant caught.
-- Layout: routed on M1 to M7 with nothing in the PLL keep-out, power on M8 and M9, fill and GDS. Placement, macros, grid, routing, DRC and LVS pass.
-- Timing: setup and hold met in func and shift at SS, TT and FF, every electrical limit met, clocks, exceptions and constraints checks pass.
-- Logic: equivalence with the synthesized netlist and register by register with the RTL (37 of 20,931 compare points rest on random cycles), structure and crossings pass.
-- Power 60.1 mW at the workload, static drop 1.91% against 3%.
-- Clock trees: insertion delay and skew within their limits per domain and at the crossing flops at SS and FF. The crossing report finds no cut or grouped path between clk_rx, clk_div2 and clk_div4.
-- Scan: 32 chains, at most 216 flops, shifted through in simulation on the final netlist. The reset-phase simulation passes on RTL and the final netlist.
-- Hand-off views: `make views` writes GDS, LEF, Liberty (slow and fast), netlist, SPEF and both SDC files.
+- Function: RTL, reference model and bench, 16 of 16 bench items on RTL and on the final netlist, both latency bounds and the throughput, coverage 98.0% of lines and 95.5% of branches, every mutant caught (30 of 30, 20 of 20 in control logic). The bench now covers a start offset of 65,535, APB accesses colliding with traffic on every per-ONU, capture and eye memory, and threshold acquisition on a noisy preamble with both thresholds off centre and a nonzero step; the sustained workload runs with the loop enabled.
+- Threshold loop: each threshold now moves by the sign of the level-estimate votes of the lanes on either side of it, so it is pulled to the eye centre from anywhere in the gap. Latency 5 clk_rx cycles against 6.
+- Reset: the synchronized rst_n sets the sequencer and the release steps the divider into a known state, so the four-state simulation passes on RTL and the final netlist, and both divided clocks leave every reset at the same clk_rx edge on RTL and the final netlist (doc/reset_result.rst).
+- Layout and sign-off: routed on M2 to M7 with nothing in the PLL keep-out, power on M8 and M9, fill and GDS at 136.674 x 170.910 um. Every check of the sign-off command passes, including the rx_sample budget counted from the clk_rx pin, the outline goal, LVS, DRC, equivalence and the rebuilt views.
+- Timing: setup +4.2 ps and hold +2.3 ps worst over func and shift at SS, TT and FF. The last hold miss of run 8 (-0.4 ps) was mended by a scripted ECO that swaps one launch register to RVT on the routed database.
+- Crossings: every path between clk_rx, clk_div2 and clk_div4 is timed as synchronous, with no false path, clock group or multicycle among them (doc/crossing_report.rst).
+- Hand-off: LEF and Liberty at SS and FF in views/, GDS, netlist, SPEF and SDC from `make views`, constraints with a reason beside every exception, integration notes.
 
 ### Open
 
-- rx_sample budget (sign-off sdc): the locked limit reads 30 to 330 ps against the mean clock arrival, but the front end launches from the clk_rx pin. The SDC counts from the pin with falling-edge capture. Listed in signoff/pending as a limit that misstates the requirement.
-- Four-state reset simulation of the final netlist: the divider and reset sequencer stay unknown in four-state gates. The RTL passes, and the gate simulation from a random start passes.
-- Signed crossing targets: met on most pairs where clk_rx captures, on none where a divided clock captures from clk_rx (25 to 71 ps late at SS). Hold there is met by hold buffers.
-- Bench weaknesses: the quantile threshold loop has no restoring force in the eye gap, so the workload uses a 1010 preamble and TH_STEP 0; offset 65535 is not simulated; APB accesses colliding with traffic are not exercised; the eye monitor's clk_rx to clk_div4 toggle may land one clk_div4 cycle apart in simulation and silicon.
-- DRC ran on 51 of 252 windows, as the command chose them.
+- Crossing-flop skew between clk_rx and clk_div4 (own clock report): 84.6 ps at SS against 80 ps. The clk_div4 tree is reached through the divider path and came out 6 ps longer than in run 6.
+- Signed crossing targets: met on 31 of 46 clk_div2 to clk_rx and 60 of 70 clk_div4 to clk_rx pairs at SS, on none of the 596 pairs where a divided clock captures from clk_rx, whose clock arrives 8 to 85 ps after the launch clock. Run 7 showed that no divided sink can be reached early enough within the 350 ps clk_rx limit with this divider path; hold there is met by 641 hold buffers. One attempt was made.
+- Race test (own crossing-race): 7 of 31 clk_rx to divided-clock crossings of the RTL still change in a time step where the capturing clock rises: the slicer's end thresholds after loss of signal, and at reset entry the clk_rx registers that the reset request clears. The eye monitor's result crossing, the case found first, passes in operation. Fixing the rest needs an RTL change, which was not made after the freeze.
+- Liberty views (own liberty-ports): no arcs for the ports on clk_div4 (fr_, fe_, mac_ inputs, mac_ann_ready), because the divided clocks are defined on internal pins. rx_sample and APB arcs agree with full timing.
+- Setup margin fell from +13.1 ps (run 6) to +4.2 ps in the filter's first compression stage.
+- The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
+- DRC ran on the windows that the command chose. The SRAM views are typical-only.
 
 ## Using the repository
 
@@ -88,31 +86,52 @@ cover the targets that the command does not measure.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, synthesis through global placement with the constraint and floorplan checks, the checks' own failure cases, and `signoff run --early` on the placed database |
 | `make function` | bench, coverage and mutants only |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make final` | clock tree, hold repair, routing, the ECO and the GDS |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
-| `make signoff` | rebuilds to GDS from a clean checkout, then runs `signoff run` in full and every own check |
+| `make final` | clock tree, hold repair, routing, the ECO stages and the GDS |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner and both mode SDCs in build/views |
+| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check; run it twice from a clean checkout, since the last ECO stage reads the sign-off parasitics of the first run |
 | `make cases` | regenerates tests/cases from the reference model |
+
+`RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the views and the
+generated documents, and `SIGNOFF_ARGS=--record` records the run in
+runs/signoff.csv. Give them in the environment, not on the make command
+line, since command-line settings enter every stage digest.
 
 The own checks run by `make signoff` are listed below.
 
 | Target | Check |
 |---|---|
 | `scan-shift` | shift simulation through all 32 chains of the final netlist |
-| `reset-fourstate` | four-state simulation (Icarus) in which no control output is unknown after reset, on RTL and the final netlist |
+| `reset-fourstate` | four-state simulation (Icarus) in which no control output is unknown after power-up and after each reset, on RTL and the final netlist |
 | `reset-phase` | both divided clocks leave every reset at the same clk_rx edge, on RTL and the final netlist |
+| `crossing-race` | no clk_rx register read by a divided-clock register changes in the simulation time step of a capturing rise (RTL) |
 | `clock-report` | insertion delay and skew per domain and at the crossing flops, at SS and FF |
-| `crossing-report` | worst setup and hold slack and crossing-flop skew per clock pair at SS and FF, no cut or grouped path between the clk_rx clocks, and every crossing flop in a crossing group |
+| `crossing-report`, `crossing-doc` | worst slack and crossing-flop skew per clock pair at SS and FF, no cut or grouped path between the clk_rx clocks, and doc/crossing_report.rst |
 | `floorplan-final` | utilization, outline, keep-out, routing layers, pin sides, macro orientation and SLVT share on the routed database |
-| `own-self-test`, `own-cases` | each own check seen to fail on a bad input from tests/cases |
+| `liberty-ports` | Liberty port arcs against full timing of the routed design at SS and FF |
+| `own-self-test`, `own-cases`, `handoff-cases` | each own check seen to fail on a bad input from tests/cases |
 
-`build/` holds every generated result and is not committed. Each flow stage
-runs again only when the content of its inputs changes.
+`make hold-buffers` and `make setup-classes` print the hold buffers by class
+and the worst setup path per class for the run records. `build/` holds every
+generated result and is not committed. Each flow stage runs again only when
+the content of its inputs changes.
+
+## Hand-off
+
+views/ holds the block's abstract for the chip top, generated by `make
+views` from run 9: the LEF and the Liberty views at SS and FF. Sign-off
+compares them with the rebuilt ones. GDS, netlist and SPEF are written to
+build/views and are not committed. The constraints by mode are in
+constraints/, with a reason beside every exception, and the crossing
+report is doc/crossing_report.rst.
 
 ## Documents
 
-- doc/spec.rst: the specification, with clocking, resets, pipeline, floorplan, clock trees and scan
+- doc/spec.rst: the specification, with clocking, resets, pipeline, floorplan, clock trees, scan and the hand-off constraints
 - doc/interface.rst: ports, registers, memory windows and the outcome of every request collision
+- doc/integration.rst: integration notes for the chip top
+- doc/crossing_report.rst: the crossing report of the routed design (generated)
+- doc/reset_result.rst: the reset result on RTL and netlist (generated)
 - doc/design_review.rst: the review table
 - model/README.rst: the reference model and what it leaves out
-- runs/: the run table and a record of each run
+- runs/: the run table, a record of each run and the release record
 - signoff/pending: every open item with its figure
