@@ -12,11 +12,10 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. It is not signed off. The latest
-routed run is run 6 (commit adcc3c3), whose sign-off verdict is SIGNOFF OPEN
-with 27 checks passed and one open item, the rx_sample budget (section 9).
-Every figure in this document is from run 6 and is marked so, because the
-figures are replaced by those of each later run.
+The block is one flat ASAP7 hard macro. The closing run is run 9, built
+from commit a5e38f4 with the RTL of commit 51ab13b, and its sign-off verdict
+is SIGNOFF PASS with 29 checks passed. Every figure in this document is from
+run 9 and is marked so.
 
 2 Hand-off views
 ================
@@ -30,7 +29,8 @@ File                   Content
 rxdsp.gds              layout, filled
 rxdsp.lef              abstract with pins and obstructions
 rxdsp.v                routed netlist
-rxdsp.spef             extracted parasitics
+rxdsp_slow.spef        extracted parasitics for the SS view
+rxdsp_fast.spef        extracted parasitics for the FF view
 rxdsp_slow.lib         timing model at SS, 0.63 V, 100 C
 rxdsp_fast.lib         timing model at FF
 rxdsp_func.sdc         functional mode constraints
@@ -46,15 +46,15 @@ the Chaffinch-RXDSP Specification.
 3.1 Outline
 -----------
 
-The outline of run 6 is given below, with the origin at the south-west
+The outline of run 9 is given below, with the origin at the south-west
 corner.
 
 =========================  ===========================================
-Item                       Run 6
+Item                       Run 9
 =========================  ===========================================
 die                        136.674 x 170.910 um (23,359 um2)
 core                       0.540 to 136.134 um by 0.540 to 170.370 um
-standard cells             50,425 cells, 7,125.7 um2
+standard cells             50,286 cells, 7,106.3 um2
 SRAM macros                9, 5,286.9 um2, all inside the outline
 signal layers              M1 to M7
 supply layers              M8 and M9, pins on M9
@@ -63,7 +63,7 @@ supply layers              M8 and M9, pins on M9
 3.2 Pin map
 -----------
 
-The pin map below was read from the routed database of run 6
+The pin map below was read from the routed database of run 9
 (``6_final.odb``) with OpenROAD. Buses run in ascending bit order, bit 0
 first, from south to north on the west and east edges and from west to east
 on the south edge. Pins on the west and east edges are M4 shapes of 0.200 x
@@ -99,12 +99,13 @@ The supply pins are given in section 8.
 ----------------
 
 The sampling PLL keep-out is the 25 x 25 um square at the north-west
-corner, from x 0 to 25 um and y 145.910 to 170.910 um. It holds no cell, no
-row and no shape on M1 to M7 of the block. The block's M8 and M9 supply
-straps do cross it. clk_rx enters on the west edge 2.6 um south of the
+corner, from x 0 to 25 um and y 145.910 to 170.910 um. It holds no cell and
+no row in run 9. Its M1 to M7 layers were last read on run 6, which has the
+same floorplan scripts, and held no shape of the block. The block's M8 and
+M9 supply straps do cross it. clk_rx enters on the west edge 2.6 um south of the
 keep-out, beside scan_clk and rst_n.
 
-Note that the LEF of run 6 obstructs the whole outline on M1 to M9, the
+Note that the LEF of run 9 obstructs the whole outline on M1 to M9, the
 keep-out included, so a router working from the LEF will not use the
 keep-out (section 9).
 
@@ -138,10 +139,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below.
 
 =========  ===================  ===================
-Pin        Run 6, SS            Run 6, FF
+Pin        Run 9, SS            Run 9, FF
 =========  ===================  ===================
-fr_clk     332 ps               201 ps
-fe_clk     330 ps               203 ps
+fr_clk     330 ps               200 ps
+fe_clk     322 ps               198 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -154,38 +155,38 @@ The budgets below are those of the functional constraints and the sign-off
 limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
-block's port registers, which was 127 ps after the pclk pin edge at SS in
-run 6. The slack columns give the worst slack of each group in run 6, setup
+block's port registers, which was 125 ps after the pclk pin edge at SS in
+run 9. The slack columns give the worst slack of each group in run 9, setup
 at SS and hold at FF, with extracted parasitics and 5% OCV.
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 6 (ps)  run 6 (ps)
+                                                    run 9 (ps)  run 9 (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    259.0       238.0
+rx_sample       clk_rx    pin    arrives 0.03 to    258.6       236.5
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1410.0      59.2
+fe_phase,       fe_clk    pin    output 1.45, hold  1376.2      78.0
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1025.3      13.6
+fr_data and     fr_clk    pin    output 1.6, hold   1001.1      15.9
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  979.6       38.7
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  915.3       15.0
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1441.2      81.8
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1491.6      42.1
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4727.1      12.0
-apb outputs     pclk      mean   output 4.5, hold   4902.9      93.1
+apb inputs      pclk      mean   input 4.5, min 0   4690.4      8.5
+apb outputs     pclk      mean   output 4.5, hold   4891.5      89.2
                                  0
-rst_n           async            one clk_rx period  747.2       cut
+rst_n           async            one clk_rx period  747.1       cut
                                  to the first
                                  synchronizer
 presetn         async            one pclk period    9948.1      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 6 sign-off database
-and parasitics, with the functional constraints. They agree with the
-sign-off's own worst output paths (fr_data[3] at +1025.3 ps setup at SS,
-fr_data[7] at +13.6 ps hold at FF).
+The slack figures were measured with OpenROAD on the run 9 routed database
+and sign-off parasitics, with the functional constraints. They agree with
+the sign-off's own worst output paths (fr_data[13] at +1001.1 ps setup at
+SS, fr_data[0] at +15.9 ps hold at FF).
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -201,10 +202,19 @@ rst_n resets the core and presetn the APB slave. Both are asynchronous at
 the pins, each is taken by a two-flop synchronizer, and both act
 synchronously inside. After rst_n rises the block drains the divided
 domains, holds the divider, and restarts it so that clk_div2 and clk_div4
-first rise together at one fixed clk_rx edge. Section 3 of the specification
-gives the edge numbers. The reset-phase simulation of run 6 showed both
-divided clocks leaving each of its 9 resets at the same clk_rx edge, on the
-RTL and on the final netlist.
+first rise together at one fixed clk_rx edge. When the APB slave has already
+seen the core reset, that edge comes 22 clk_rx edges after rst_n is sampled
+high. Section 3.1 of the Chaffinch-RXDSP Specification gives the other edge
+numbers.
+
+The reset-phase simulation of run 9 applied 31 rst_n and 12 presetn pulses
+on the RTL and on the final netlist. In every release both divided clocks
+first rose at the same clk_rx edge, 22 edges after rst_n was sampled high
+whenever the slave was already blocked. The four-state simulation of the
+run 9 netlist found fr_clk, fe_clk and the control outputs known within 9
+clk_rx edges of the release after power-up, rst_n alone, presetn alone and
+both together, so a chip gate-level simulation needs no initial values in
+the block.
 
 The top must drive the resets within the lengths below, from section 3.4 of
 the specification.
@@ -212,14 +222,16 @@ the specification.
 ==========  =====================  ==========================================
 Reset       Minimum low time       Time to complete after the pin rises
 ==========  =====================  ==========================================
-rst_n       3 clk_rx cycles        33 clk_rx edges to the first clk_div4
-                                   register update, later by up to 6 pclk
-                                   cycles while the APB slave has not yet
-                                   seen the reset
+rst_n       3 clk_rx cycles        34 clk_rx edges from rst_n sampled high
+                                   to the first clk_div4 register update,
+                                   later by up to 6 pclk cycles from the
+                                   assertion while the APB slave has not
+                                   yet seen the reset
 presetn     4 pclk cycles          2 pclk cycles, then 2 clk_div4 cycles
 ==========  =====================  ==========================================
 
-pclk must run while rst_n is low. At power-up both resets must be asserted
+pclk must run while rst_n is low, because the block waits for the APB slave
+before it restarts the divider. At power-up both resets must be asserted
 together with clk_rx and pclk running, rst_n for at least 4 pclk cycles, and
 presetn must be released no earlier than rst_n.
 
@@ -254,13 +266,12 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
                                 clk_rx and pclk reach no register.
 ==========  =========  =======  ==============================================
 
-In test mode the clock gates are forced open. The 32 chains hold 6,415 scan
-flops in run 6, at most 216 to a chain (chain 4 holds 92, chain 0 holds 120,
+In test mode the clock gates are forced open. The 32 chains hold 6,427 scan
+flops in run 9, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
 and the others 185 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
-chain mixes clock domains. Chains 1, 2, 5, 7, 8, 10, 11, 13, 14, 15, 19, 20,
-22, 23, 25, 27 and 28 invert the shifted data once. The shift simulation of
-run 6 passed through all 32 chains of the final netlist in 1,160 scan_clk
-cycles.
+chain mixes clock domains. Chains 10, 14, 22, 26 and 28 invert the shifted
+data once. The shift simulation of run 9 passed through all 32 chains of the
+final netlist in 1,160 scan_clk cycles.
 
 Only the shift is specified and timed. No capture cycle is constrained, so
 the chip's test program must not rely on a timed capture.
@@ -273,26 +284,26 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 6 (mW)
+Group                    Run 9 (mW)
 =======================  ============
 clock tree               4.1
-sequential               10.4
-combinational            12.7
+sequential               10.6
+combinational            13.0
 SRAM macros              33.0
-total, one copy          60.1
-total, eight copies      481
+total, one copy          60.7
+total, eight copies      485
 =======================  ============
 
-The static IR drop of run 6, with an ideal supply at every M9 pin, is given
+The static IR drop of run 9, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ==========================  ======================
-Rail   Worst drop, run 6   Place                       Left of 3% for the top
+Rail   Worst drop, run 9   Place                       Left of 3% for the top
 =====  ==================  ==========================  ======================
-VDD    1.91% (13.4 mV)     clock leaf buffer at        1.09%
-                           (49.8, 39.2) um
-VSS    1.61% (11.2 mV)     same buffer                 1.39%
+VDD    1.78% (12.5 mV)     cell at (33.3, 142.3) um    1.22%
+VSS    1.67% (11.7 mV)     clock leaf buffer at        1.33%
+                           (49.8, 36.2) um
 =====  ==================  ==========================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -301,7 +312,7 @@ holds 3% per rail.
 
 The block is fed only from above, through 25 M9 straps that are also its
 supply pins. Each is 1.600 um wide and runs from y 0.531 to 170.379 um. They
-lie at the centre lines below, at a pitch of 10.8 um.
+lie at the centre lines below, read from the run 9 database, at a pitch of 10.8 um.
 
 =====  =======  ==============================================================
 Net    Count    Centre lines (x, um)
@@ -319,25 +330,22 @@ its M8 mesh to the M9 straps outside the outline.
 9 Caveats
 =========
 
-The following limits apply to the run 6 views.
+The following limits apply to the run 9 views.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop
   figure are estimates.
-- The rx_sample budget is the one open sign-off item. The SDC counts the
-  window from the clk_rx pin, while the sign-off limit of run 6 counted it
-  from the mean clock arrival at the registers. Read that way the same
-  window is -234 to +66 ps at SS.
-- The four-state simulation of the final netlist leaves the divider and the
-  reset sequencer unknown, so fr_clk, fe_clk and the control outputs stay
-  unknown. A chip gate-level simulation must start these registers from a
-  known or random two-state value, as the passing gate simulation of run 6
-  did.
+- The hand-off SDC files source the sign-off installation's helper
+  (``/opt/signoff/sdc.tcl``), which finds the reference register of the APB
+  and scan budgets. An integrator needs that file or the constraints with
+  those references resolved.
+- The Liberty views have no arcs for the ports on clk_div4 (the ``fr_`` and
+  ``fe_`` outputs, the ``mac_`` inputs and mac_ann_ready), because the
+  divided clocks are defined on internal pins. Those interfaces must be
+  timed from the netlist and SPEF.
 - The LEF obstructs the keep-out on every layer. A PLL placed in the
   keep-out needs an abstract with the keep-out left open on M1 to M7.
-- The SDC files source the sign-off command's ``sdc.tcl`` for the reference
-  pin of the APB and scan budgets. Outside that installation the top must
-  provide ``at_mean_arrival`` or use the Liberty views instead.
 - The Liberty views cover SS and FF only.
 - DRC ran on 51 of the die's 252 windows, as the sign-off command chose them,
-  and 22,884 markers in rules that stock blocks also break were not judged.
+  and 23,030 markers in 17 rules that stock blocks also break were not
+  judged.
