@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 7: Divided Crossing Flops Hung Early
-=======================================
+========================================
 
 1 Setup
 =======

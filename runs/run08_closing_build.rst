@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 8: Closing Build from a Clean Checkout
-=========================================
+==========================================
 
 1 Setup
 =======
