@@ -18,7 +18,7 @@ wires are on M2 to M7 only.
 
 ## Status
 
-Release 1.0. The design is routed to GDS at the locked outline, and the clean-checkout `make signoff` of run 9 gave SIGNOFF PASS: all 29 checks of the sign-off command pass, in both modes at SS, TT and FF. The block is nevertheless not signed off as a whole, because four of the project's own checks still miss and stand in signoff/pending (listed under Open below). `signoff run --release` on the same build gave SIGNOFF PASS (30 passed, the record check among them). The release record is runs/release_1_0.rst.
+Release 1.0. The design is routed to GDS at the locked outline, and the clean-checkout `make signoff` of run 9 gave SIGNOFF PASS: all 29 checks of the sign-off command pass, in both modes at SS, TT and FF. The block is nevertheless not signed off as a whole, because three of the project's own checks fail and one target is unmet, each standing in signoff/pending (listed under Open below). `signoff run --release` on the same build gave SIGNOFF PASS (30 passed, the record check among them). The release record is runs/release_1_0.rst.
 
 Every figure below comes from run 9 (runs/run09_closing.rst), built from
 commit a5e38f4 (design and flow; RTL frozen at 51ab13b) in a clean clone
