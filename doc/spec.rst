@@ -278,6 +278,12 @@ is also in reset throughout DRAIN, while the divider runs.
 The reset request for the divided domains is a clk_rx register, so the paths
 from it into clk_div2 and clk_div4 are single-cycle synchronous paths.
 
+The clk_rx registers that a divided clock reads take the reset request only
+at the edges where they may change under the rule of section 2.1 (the
+gearbox group register at edges 4k + 3, the others at odd edges). They
+therefore clear up to four edges after the request, and never at an edge
+where their divided capture clock rises.
+
 3.2 APB reset
 -------------
 

@@ -127,7 +127,6 @@ module eyemon (
       state           <= IDLE;
       bin             <= '0;
       word_count      <= '0;
-      sweep_dwell     <= 16'd1;
       eye_enable      <= 1'b0;
       result_toggle   <= 1'b0;
       valid_compare   <= 1'b0;
@@ -149,7 +148,6 @@ module eyemon (
       if (state == IDLE) begin
         bin         <= '0;
         word_count  <= '0;
-        sweep_dwell <= (dwell_rx == 16'd0) ? 16'd1 : dwell_rx;
       end else if (state == COUNT && last_word) begin
         word_count <= '0;
       end else if (state == COUNT) begin
@@ -260,6 +258,20 @@ module eyemon (
     end
   end
 
+  // The dwell goes into every memory word on clk_div4. Its reset is taken
+  // only at odd edges, where clk_div4 never rises, and dwell_rx changes
+  // only one edge after a clk_div4 edge, so the dwell never changes at a
+  // clk_div4 rise.
+  always_ff @(posedge clk_rx) begin
+    if (rst_rx) begin
+      if (~rx_parity) begin
+        sweep_dwell <= 16'd1;
+      end
+    end else if (state == IDLE) begin
+      sweep_dwell <= (dwell_rx == 16'd0) ? 16'd1 : dwell_rx;
+    end
+  end
+
   // ==========================================================================
   // Results, clk_div4
   // ==========================================================================
@@ -274,10 +286,12 @@ module eyemon (
   logic [19:0] lower_total_held;
 
   always_ff @(posedge clk_rx) begin
-    if (rst_rx) begin
-      result_toggle_held <= 1'b0;
-    end else if (~rx_parity) begin
-      result_toggle_held <= result_toggle;
+    if (~rx_parity) begin
+      if (rst_rx) begin
+        result_toggle_held <= 1'b0;
+      end else begin
+        result_toggle_held <= result_toggle;
+      end
     end
   end
 

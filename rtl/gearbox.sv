@@ -80,25 +80,27 @@ module gearbox (
   // Group register
   // ==========================================================================
 
-  // Loaded only at edges 4k + 3, so it holds still at every clk_div4 edge.
-  // The group ends on loss of signal in any of its words, or when z already
-  // holds W(0) of the next burst.
+  // Loaded and cleared only at edges 4k + 3, so it holds still at every
+  // clk_div4 edge, at reset entry too. The group ends on loss of signal in
+  // any of its words, or when z already holds W(0) of the next burst.
   logic [79:0] group_data;
   logic        group_valid;
   logic        group_start;
   logic        group_end;
 
   always_ff @(posedge clk_rx) begin
-    if (rst_rx) begin
-      group_data  <= '0;
-      group_valid <= 1'b0;
-      group_start <= 1'b0;
-      group_end   <= 1'b0;
-    end else if (slot_last) begin
-      group_data  <= {group_live ? decoded : 20'd0, slot2, slot1, slot0};
-      group_valid <= group_live;
-      group_start <= group_live & group_first;
-      group_end   <= group_live & (group_los | los_fire | next_first);
+    if (slot_last) begin
+      if (rst_rx) begin
+        group_data  <= '0;
+        group_valid <= 1'b0;
+        group_start <= 1'b0;
+        group_end   <= 1'b0;
+      end else begin
+        group_data  <= {group_live ? decoded : 20'd0, slot2, slot1, slot0};
+        group_valid <= group_live;
+        group_start <= group_live & group_first;
+        group_end   <= group_live & (group_los | los_fire | next_first);
+      end
     end
   end
 

@@ -381,14 +381,19 @@ module slicer #(
 
   // The frozen values after loss of signal are copied only from edge 4S + 13
   // on, because the previous burst's write-back captures them at 4S + 12.
+  // That copy and the reset are taken only at odd edges, where no divided
+  // clock rises, so the write-back on clk_div4 never sees them change at
+  // its own edge.
   logic frozen_copy;
 
-  assign frozen_copy = los_flag & (word_z >= 14'd6);
+  assign frozen_copy = los_flag & (word_z >= 14'd6) & ~rx_cycle[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      end_th_hi <= '0;
-      end_th_lo <= '0;
+      if (~rx_cycle[0]) begin
+        end_th_hi <= '0;
+        end_th_lo <= '0;
+      end
     end else if (switch_now | frozen_copy) begin
       end_th_hi <= th_hi_q[0][11:4];
       end_th_lo <= th_lo_q[0][11:4];
