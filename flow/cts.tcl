@@ -184,10 +184,21 @@ if {![info exists ::tree_pins]} {
         puts "cts: clock gate [$gate getName] moved to the middle of its $count flops"
     }
 
-    # Strongest scan flop and inverter for the divider
+    # Divider path in SLVT
+    # Every divided sink is reached through the divider flop, its inverter,
+    # the root buffer and the clock mux, about 125 ps after the clk_rx mux
+    # at SS in LVT. The four cells of both divided clocks are taken in
+    # SLVT, so that the divided capture flops of the crossings can lead
+    # their clk_rx launch flops (cts_balance.tcl).
     foreach {divider anchor} $dividers {
-        replace_cell [$divider getName] SDFHx4_ASAP7_75t_L
-        replace_cell [$anchor getName] INVx5_ASAP7_75t_L
+        replace_cell [$divider getName] SDFHx4_ASAP7_75t_SL
+        replace_cell [$anchor getName] INVx5_ASAP7_75t_SL
+    }
+    foreach name {u_clkrst.u_div2_root.u_buf u_clkrst.u_div4_root.u_buf} {
+        replace_cell $name BUFx4f_ASAP7_75t_SL
+    }
+    foreach name {u_clkrst.u_div2_mux.u_out u_clkrst.u_div4_mux.u_out} {
+        replace_cell $name AO22x2_ASAP7_75t_SL
     }
 
     detailed_placement
