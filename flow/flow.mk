@@ -245,7 +245,9 @@ views: final
 # without set_driving_cell. With several corners loaded the fast view gets
 # the slow clock-to-output, so each corner has a session of its own. The
 # kit's extraction rules have one RC corner, so both corners' SPEF are the
-# one extraction of the routed wires.
+# one extraction of the routed wires. The arcs of the forwarded clocks read
+# the parasitics again at each point of the load axis, so a corner takes
+# about three minutes.
 write-views:
 	@for file in $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_DB:.odb=.gds) $(VIEWS_DB:.odb=.v); do \
 	    [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; \

@@ -124,10 +124,20 @@ LIBERTY_CORNERS  := slow:SS fast:FF
 
 LIBERTY_INPUTS = LIBERTY_DB=$(abspath $(VIEWS_DB)) LIBERTY_SDC=constraints/rxdsp_func.sdc
 
+# OpenSTA's own reader must build the cell from the file, because the port
+# check reads the tables as text. LIBERTY_READ takes the file name, and its
+# output is piped to openroad.
+LIBERTY_READ = printf 'read_liberty %s\nputs "liberty-read: [llength [get_lib_cells */rxdsp]] cell rxdsp"\nexit\n'
+
 liberty-ports:
 	@mkdir -p $(CHECKS_BUILD); status=0; \
 	for pair in $(LIBERTY_CORNERS); do \
 	    corner=$${pair%%:*}; name=$${pair##*:}; \
+	    $(LIBERTY_READ) $(abspath $(LIBERTY_VIEWS))/rxdsp_$$corner.lib | openroad -no_init -no_splash \
+	        > $(CHECKS_BUILD)/liberty_read_$$corner.log 2>&1; \
+	    grep -q '^liberty-read: 1 cell rxdsp' $(CHECKS_BUILD)/liberty_read_$$corner.log \
+	        && echo "liberty-ports: rxdsp_$$corner.lib read by OpenSTA as cell rxdsp" \
+	        || { echo "liberty-ports: OpenSTA does not read rxdsp_$$corner.lib"; grep -E '^\[?(Error|ERROR)' $(CHECKS_BUILD)/liberty_read_$$corner.log; status=1; }; \
 	    report=$(CHECKS_BUILD)/liberty_ports_$$corner.txt; rm -f $$report; \
 	    $(LIBERTY_INPUTS) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF_DIR))/$$name.spef \
 	    LIBERTY_FILE=$(abspath $(LIBERTY_VIEWS))/rxdsp_$$corner.lib LIBERTY_REPORT=$(CURDIR)/$$report \
@@ -142,9 +152,10 @@ liberty-ports:
 # ----------------------------------------------------------------------------
 # Hand-off checks seen to fail on a bad input
 # ----------------------------------------------------------------------------
-# The document generator refuses a cut report, and the port check refuses
-# the fast Liberty against the slow timing, as a view written with both
-# corners loaded would be.
+# The document generator refuses a cut report. The port check refuses the
+# fast Liberty against the slow timing, as a view written with both corners
+# loaded would be, and a slow Liberty that lost one fr_ arc and had another
+# shifted. OpenSTA's reader refuses a Liberty cut short.
 handoff-cases:
 	@mkdir -p $(CHECKS_BUILD)
 	@rm -f $(CHECKS_BUILD)/case_crossing_doc.rst
@@ -162,7 +173,19 @@ handoff-cases:
 	@grep -E '^Liberty +.*rxdsp_fast\.lib \(rxdsp_fast\)' $(CHECKS_BUILD)/case_liberty_swapped.log
 	@grep -E '^FAIL rx_sample: [1-9][0-9]* arcs over their bound' $(CHECKS_BUILD)/case_liberty_swapped.log
 	@grep -E '^FAIL apb_out: [1-9][0-9]* arcs over their bound' $(CHECKS_BUILD)/case_liberty_swapped.log
-	@echo "handoff-cases: 2 passed, 0 failed"
+	@sed -f tests/cases/liberty_fr_bad.sed $(LIBERTY_VIEWS)/rxdsp_slow.lib > $(CHECKS_BUILD)/case_liberty_fr.lib
+	@! cmp -s $(LIBERTY_VIEWS)/rxdsp_slow.lib $(CHECKS_BUILD)/case_liberty_fr.lib
+	@! $(LIBERTY_INPUTS) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF_DIR))/SS.spef \
+	    LIBERTY_FILE=$(CURDIR)/$(CHECKS_BUILD)/case_liberty_fr.lib LIBERTY_REPORT=$(CURDIR)/$(CHECKS_BUILD)/case_liberty_fr.txt \
+	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/liberty_ports.tcl \
+	    RUN_LOG_NAME_STEM=case_liberty_fr > $(CHECKS_BUILD)/case_liberty_fr.log 2>&1
+	@grep -E '^FAIL fr_: 4 arcs missing from the Liberty, such as \{fr_valid rising_edge rise from fr_clk\}' $(CHECKS_BUILD)/case_liberty_fr.log
+	@grep -E '^FAIL fr_: .*; 2 arcs over their bound, such as \{fr_data\[3\] max \+[0-9]{3,}\.[0-9] ps' $(CHECKS_BUILD)/case_liberty_fr.log
+	@head -n 400 $(LIBERTY_VIEWS)/rxdsp_slow.lib > $(CHECKS_BUILD)/case_liberty_cut.lib
+	@$(LIBERTY_READ) $(CURDIR)/$(CHECKS_BUILD)/case_liberty_cut.lib | openroad -no_init -no_splash \
+	    > $(CHECKS_BUILD)/case_liberty_cut.log 2>&1
+	@grep -F 'liberty-read: 0 cell rxdsp' $(CHECKS_BUILD)/case_liberty_cut.log
+	@echo "handoff-cases: 4 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Crossing race and reset result

@@ -37,36 +37,42 @@ proc setting {name default} {
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
-# Each group is checked on its setup and hold arcs (inputs) or on its
-# clock-to-output arcs (outputs). apb_pprot is read by no register.
+# Each group is checked on its setup and hold arcs (inputs), on its
+# clock-to-output arcs (outputs) or on the arcs and generated_clock group of
+# a forwarded clock (clock). Every arc is related to the clock pin of the
+# group, whose clock carries the pin's name. apb_pprot is read by no
+# register.
 set groups {
-    rx_sample  input   {rx_sample[*]}
-    mac_       input   {mac_ann_valid mac_ann_onu[*] mac_ann_offset[*]}
-    mac_ready  output  {mac_ann_ready}
-    fr_        output  {fr_data[*] fr_valid fr_burst_start fr_burst_end}
-    fe_        output  {fe_phase[*] fe_gain[*]}
-    apb_in     input   {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}
-    apb_out    output  {apb_prdata[*] apb_pready apb_pslverr}
+    rx_sample  input   clk_rx  {rx_sample[*]}
+    mac_       input   fr_clk  {mac_ann_valid mac_ann_onu[*] mac_ann_offset[*]}
+    mac_ready  output  fr_clk  {mac_ann_ready}
+    fr_        output  fr_clk  {fr_data[*] fr_valid fr_burst_start fr_burst_end}
+    fe_        output  fe_clk  {fe_phase[*] fe_gain[*]}
+    apb_in     input   pclk    {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}
+    apb_out    output  pclk    {apb_prdata[*] apb_pready apb_pslverr}
+    fr_clk     clock   clk_rx  {fr_clk}
+    fe_clk     clock   clk_rx  {fe_clk}
 }
-
-# The block's clock port of each clock
-set clock_ports {clk_rx clk_rx clk_div2 clk_rx clk_div4 clk_rx fr_clk clk_rx fe_clk clk_rx pclk pclk}
 
 # The pass bound. write_timing_model sets the SDC's derates aside while it
 # writes, so every arc is nominal. The top puts the derate back on a delay
 # arc but never on a setup or hold arc, so a check arc may differ from the
-# full timing by the derate on the block's own clock and data delay. The
-# views also see an ideal edge at each input pin, where the full timing has
-# the BUFx4 edge of the SDC, and no arc of the views depends on the edge at
-# its input. On run 6 at SS the BUFx4 edge at the pclk pin moved the
-# clock-to-output by 8 to 10 ps, so 15 ps is allowed for each pin of an arc:
-# the data and clock pins of a check, the clock pin of a delay arc.
+# full timing by the derate on the block's own clock and data delay. Of the
+# arcs that make views adds for the forwarded clocks, a check arc is the
+# derated figure and a data arc lies midway between the derated early and
+# late figures. The views also see an ideal edge at each input pin, where
+# the full timing has the BUFx4 edge of the SDC, and no arc of the views
+# depends on the edge at its input. On run 6 at SS the BUFx4 edge at the
+# pclk pin moved the clock-to-output by 8 to 10 ps, so 15 ps is allowed for
+# each pin of an arc: the data and clock pins of a check, the clock pin of a
+# delay arc.
 set edge_allowance 15.0
 
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
-# Arcs as {port {related_pin timing_type} {table_kind {index values}}}.
+# Arcs as {port {related_pin timing_type} {table_kind {index values}}} and
+# generated clocks as {clock_pin {master_pin pin divided_by ratio}}.
 # write_timing_model gives one group a line, so the file is read line by
 # line, and a table of more than one dimension is refused.
 proc read_liberty_arcs {file} {
@@ -76,13 +82,20 @@ proc read_liberty_arcs {file} {
     if {![regexp {library\s*\(\s*(\S+?)\s*\)} $text -> library]} { error "$file is no Liberty library" }
     set arcs [dict create]
     set capacitance [dict create]
+    set generated [dict create]
     set pin ""
     set kind ""
+    set clock ""
     foreach line [split $text "\n"] {
         set line [string trim $line]
         if {[regexp {^pin\("([^"]+)"\)} $line -> pin]} {
             set related ""
             set type ""
+            set clock ""
+        } elseif {[regexp {^generated_clock\(([^)]*)\) \{$} $line -> clock]} {
+            dict set generated $clock {}
+        } elseif {$clock ne "" && [regexp {^(clock_pin|master_pin|divided_by) : "?([^";]+)"?;$} $line -> attribute value]} {
+            dict set generated $clock $attribute $value
         } elseif {[regexp {^capacitance : ([-0-9.eE+]+);} $line -> value] && $pin ne ""} {
             dict set capacitance $pin $value
         } elseif {$line eq "timing() \{"} {
@@ -92,6 +105,7 @@ proc read_liberty_arcs {file} {
         } elseif {[regexp {^timing_type : (\w+);} $line -> type]} {
         } elseif {[regexp {^(\w+)\([^)]*\) \{$} $line -> group]} {
             if {$group eq "bus"} { set pin "" }
+            set clock ""
             set kind [expr {$group in {rise_constraint fall_constraint cell_rise cell_fall} ? $group : ""}]
             set index {}
         } elseif {[regexp {^index_1\("([^"]*)"\);$} $line -> numbers]} {
@@ -106,7 +120,12 @@ proc read_liberty_arcs {file} {
         }
     }
     if {![dict size $capacitance]} { error "$file has no pins" }
-    return [list $library $arcs $capacitance]
+    set clocks [dict create]
+    dict for {name attributes} $generated {
+        if {![dict exists $attributes clock_pin]} { error "$file: generated_clock $name has no clock_pin" }
+        dict set clocks [dict get $attributes clock_pin] [dict remove $attributes clock_pin]
+    }
+    return [list $library $arcs $capacitance $clocks]
 }
 
 # A table at one load, linear between points and beyond the ends
@@ -142,7 +161,7 @@ if {[catch {
     foreach file [list $db_file $sdc $spef $lib] {
         if {$file eq "" || ![file readable $file]} { error "input '$file' cannot be read" }
     }
-    lassign [read_liberty_arcs $lib] library arcs pin_capacitance
+    lassign [read_liberty_arcs $lib] library arcs pin_capacitance generated_clocks
 
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $db_file
@@ -191,10 +210,25 @@ proc pin_vertex {name} {
     return [lindex [$pin vertices] 0]
 }
 
-proc arrival {name rf side} {
-    set path [sta::vertex_worst_arrival_path_rf [pin_vertex $name] $rf $side]
-    if {$path eq "NULL"} { error "$name has no $rf $side arrival" }
-    return [expr {[$path arrival] * 1e12}]
+# Arrival of a pin's own clock at the pin, in ps after the clock's edge. The
+# worst-arrival query finds nothing for a generated clock on an output, so
+# the pin's paths are searched.
+proc clock_at_pin {name rf side} {
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL"} { error "no clock is named after the pin $name" }
+    set mark [expr {$rf eq "rise" ? "^" : "v"}]
+    set worst ""
+    set iterator [[pin_vertex $name] path_iterator $rf $side]
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^])} [$path tag] -> owner owner_mark]} continue
+        if {$owner ne $name || $owner_mark ne $mark} continue
+        set value [expr {[$path arrival] * 1e12}]
+        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
+    }
+    $iterator finish
+    if {$worst eq ""} { error "$name has no $rf $side arrival of its clock" }
+    return [expr {$worst - [$clock time $rf] * 1e12}]
 }
 
 # Path ends of one port and data transition, read out at once because later
@@ -229,30 +263,35 @@ proc port_ends {direction port rf} {
     return $found
 }
 
-# Figures as the Liberty states them, from the clock pin at its edge:
-# setup = data - clock + setup time, hold = clock - data + hold time, and
-# clock-to-output = output arrival - clock arrival at the clock pin.
-proc flat_figures {direction port} {
-    global clock_ports
+# Figures as the Liberty states them, from the reference clock pin at its
+# edge: setup = data - clock + setup time, hold = clock - data + hold time,
+# clock-to-output = output arrival - clock arrival at the clock pin, and the
+# latency of a forwarded clock = its arrival at its pin - the master clock's
+# rising edge at the master pin.
+proc flat_figures {direction port reference} {
     set figures {}
     foreach rf {rise fall} {
+        if {$direction eq "clock"} {
+            foreach role {setup hold} side {max min} {
+                set value [expr {[clock_at_pin $port $rf $side] - [clock_at_pin $reference rise $side]}]
+                lappend figures [list $role $rf $reference rise $value $value]
+            }
+            continue
+        }
         foreach entry [port_ends $direction $port $rf] {
             if {$direction eq "input"} {
                 lassign $entry role data_arrival margin start_arrival clock edge edge_time clock_delay
                 set side [expr {$role eq "setup" ? "min" : "max"}]
-                set clock_port [dict get $clock_ports $clock]
                 set data [expr {$data_arrival - $start_arrival}]
-                set inside [expr {$clock_delay - ([arrival $clock_port $edge $side] - $edge_time)}]
+                set inside [expr {$clock_delay - [clock_at_pin $reference $edge $side]}]
                 set value [expr {$role eq "setup" ? $data - $inside + $margin : $inside - $data + $margin}]
-                lappend figures [list $role $rf $clock_port $edge $value [expr {abs($data) + abs($inside)}]]
+                lappend figures [list $role $rf $reference $edge $value [expr {abs($data) + abs($inside)}]]
             } else {
                 lassign $entry role data_arrival clock edge
                 set side [expr {$role eq "setup" ? "max" : "min"}]
-                set clock_port [dict get $clock_ports $clock]
                 set edge_time [expr {[[sta::find_clock $clock] time $edge] * 1e12}]
-                set clock_at_pin [expr {[arrival $clock_port $edge $side] - [[sta::find_clock $clock_port] time $edge] * 1e12}]
-                set value [expr {$data_arrival - $edge_time - $clock_at_pin}]
-                lappend figures [list $role $rf $clock_port $edge $value $value]
+                set value [expr {$data_arrival - $edge_time - [clock_at_pin $reference $edge $side]}]
+                lappend figures [list $role $rf $reference $edge $value $value]
             }
         }
     }
@@ -264,7 +303,7 @@ proc flat_figures {direction port} {
 # ----------------------------------------------------------------------------
 out [format "%-10s %-6s %-16s %6s %21s %21s %19s %9s" group check arc ports "Liberty (ps)" "full timing (ps)" "difference (ps)" "bound"]
 set details {}
-foreach {group direction patterns} $groups {
+foreach {group direction reference patterns} $groups {
     set ports [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
     if {![llength $ports]} {
         result 0 $group "no port matches $patterns"
@@ -274,7 +313,7 @@ foreach {group direction patterns} $groups {
     set missing {}
     set untimed {}
     foreach port $ports {
-        if {[catch {set figures [flat_figures $direction $port]} error]} {
+        if {[catch {set figures [flat_figures $direction $port $reference]} error]} {
             lappend untimed "$port ($error)"
             continue
         }
@@ -328,14 +367,39 @@ foreach {group direction patterns} $groups {
             if {abs($difference) > $bound} { lappend over [format "%s %s %+.1f ps against %.1f" $port $check $difference $bound] }
         }
     }
+    # A forwarded clock also needs its generated_clock group, so that the top
+    # can take its waveform from the master pin.
     set problems {}
+    set note ""
+    if {$direction eq "clock"} {
+        foreach port $ports {
+            if {[sta::find_clock $port] eq "NULL" || [sta::find_clock $reference] eq "NULL"} {
+                lappend problems "no clock $port or $reference in the constraints"
+                continue
+            }
+            set ratio [expr {[[sta::find_clock $port] period] / [[sta::find_clock $reference] period]}]
+            set note ", $reference divided by [format %.6g $ratio]"
+            if {![dict exists $generated_clocks $port]} {
+                lappend problems "no generated_clock group on $port"
+                continue
+            }
+            set clock [dict get $generated_clocks $port]
+            if {![dict exists $clock master_pin] || [dict get $clock master_pin] ne $reference} {
+                lappend problems "the generated_clock group on $port is not mastered by $reference"
+            }
+            if {![dict exists $clock divided_by] || ![string is integer -strict [dict get $clock divided_by]]
+                || abs([dict get $clock divided_by] - $ratio) > 1e-6} {
+                lappend problems "the generated_clock group on $port does not divide by [format %.6g $ratio]"
+            }
+        }
+    }
     if {[llength $untimed]} { lappend problems "[llength $untimed] ports without a timed path, such as [lrange $untimed 0 1]" }
     if {[llength $missing]} { lappend problems "[llength $missing] arcs missing from the Liberty, such as [lrange $missing 0 1]" }
     if {[llength $over]} { lappend problems "[llength $over] arcs over their bound, such as [lrange $over 0 1]" }
     if {[llength $problems]} {
         result 0 $group "[join $problems {; }]"
     } else {
-        result 1 $group "every arc of [llength $ports] ports within its bound"
+        result 1 $group "every arc of [llength $ports] ports within its bound$note"
     }
 }
 
