@@ -20,11 +20,13 @@ if {$::env(CORNERS) ne $wanted} {
     error "eco: $repair repair loads the $wanted corner alone, not $::env(CORNERS)"
 }
 
+# The port budgets count from the mean clock arrival of their registers,
+# which the SDC measures when it is read, so the parasitics come first.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 puts "eco: before $repair repair with [file tail $::env(ECO_SDC)]"
 report_worst_slack -max -digits 1

@@ -5,7 +5,9 @@
 # sign-off extraction gives the fast corner more clock delay than the flow's
 # own, so a few hold misses of a picosecond or so can remain. Each is mended
 # by swapping the launch register of a divided clock for its RVT twin, which
-# has the same footprint and pins, so no wire changes. The misses are read
+# has the same footprint and pins, so no wire changes. Where the path starts
+# at a port (scan_in and other inputs in shift), the cells between the port
+# and the endpoint are swapped instead. The misses are read
 # with the fast-corner parasitics of an earlier sign-off run of the same
 # wires (ECO_SPEF); without them nothing changes. Run through the flow's run
 # target with ECO_DB, ECO_OUT, the fast corner alone and ECO_SDC, one mode a
@@ -29,16 +31,47 @@ if {$spef eq "" || ![file readable $spef]} {
     write_db $::env(ECO_OUT)
     exit 0
 }
+# The port budgets count from the mean clock arrival of their registers,
+# which the SDC measures when it is read, so the parasitics come first.
+read_spef $spef
 foreach sdc [list $::env(ECO_SDC)] {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    read_spef $spef
     puts "eco_vt: [file tail $sdc]"
     report_worst_slack -min -digits 1
 
+    # A swap changes the slack of its neighbours, so the search is repeated
+    # until a round swaps nothing.
+    for {set round 0} {$round < 5} {incr round} {
+    set before [llength $swapped]
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
         set start [get_property $path startpoint]
-        if {[get_property $start is_port]} continue
+        if {[get_property $start is_port]} {
+            # Every cell between the port and the endpoint, three levels deep
+            set pins [list [get_property $path endpoint]]
+            for {set level 0} {$level < 3 && [llength $pins]} {incr level} {
+                set next {}
+                foreach pin $pins {
+                    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                    if {[llength $driver] != 1} continue
+                    set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                    set master [[$inst getMaster] getName]
+                    if {[$inst isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+                    if {[regsub {_ASAP7_75t_S?L$} $master _ASAP7_75t_R twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+                        puts [format "eco_vt: %s %s to %s, hold %.1f ps from port %s at %s" [$inst getName] $master $twin \
+                            [get_property $path slack] [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+                        $inst swapMaster [[ord::get_db] findMaster $twin]
+                        lappend swapped [$inst getName]
+                    }
+                    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+                        set starts [lmap item [get_fanin -to $input -startpoints_only -flat] {get_full_name $item}]
+                        if {[get_full_name $start] in $starts} { lappend next $input }
+                    }
+                }
+                set pins $next
+            }
+            continue
+        }
         set clock [get_name [get_property $path startpoint_clock]]
         if {$clock ni {clk_div2 clk_div4}} continue
         set inst   [sta::sta_to_db_inst [get_cells -of_objects $start]]
@@ -52,8 +85,11 @@ foreach sdc [list $::env(ECO_SDC)] {
         $inst swapMaster $twin_master
         lappend swapped [$inst getName]
     }
+    if {[llength $swapped] == $before} break
+    }
     report_worst_slack -min -digits 1
+    report_checks -path_delay min -digits 1 -format end
 }
 
-puts "eco_vt: [llength $swapped] launch cells swapped to RVT"
+puts "eco_vt: [llength $swapped] cells swapped to RVT"
 write_db $::env(ECO_OUT)
