@@ -37,6 +37,15 @@ read_spef $spef
 foreach sdc [list $::env(ECO_SDC)] {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+
+    # OpenSTA passes no edge through a clock gate whose SE or ENA is held at
+    # 1, so in shift the flops behind the gates would go untimed here while
+    # sign-off times them. The gates' scan enables are held at 0 for this
+    # session instead, which passes the clock as in shift.
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    if {[llength $gates]} {
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    }
     puts "eco_vt: [file tail $sdc]"
     report_worst_slack -min -digits 1
 
