@@ -12,10 +12,11 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. The closing run is run 9, built
-from commit a5e38f4 with the RTL of commit 51ab13b, and its sign-off verdict
-is SIGNOFF PASS with 29 checks passed. Every figure in this document is from
-run 9 and is marked so.
+The block is one flat ASAP7 hard macro. The closing run is run 10, built
+from commit d03470b with the RTL of commit 64ed9c1. Every figure in this
+document is marked with the run that gave it. Run 10 changed the clock tree
+and the RTL against run 9 but not the floorplan, pins or grid scripts, so
+the pin map, keep-out and strap figures read on run 9 still describe it.
 
 2 Hand-off views
 ================
@@ -40,21 +41,46 @@ rxdsp_shift.sdc        scan shift constraints
 The constraints carried by the two SDC files are described in section 2.4 of
 the Chaffinch-RXDSP Specification.
 
+Each Liberty view holds the arcs that write_timing_model gives (rx_sample
+and the APB ports, against clk_rx and pclk) and the groups that the view
+session adds from its own timing of the same corner, marked in the file.
+They are listed below.
+
+==================================  =========================================
+Group                               Arcs
+==================================  =========================================
+generated_clock fr_clk, fe_clk      clk_rx divided by 4
+clk_rx to fr_clk and fe_clk         rising_edge, latency over the pin load
+fr_clk to the ``fr_`` outputs and   rising_edge
+mac_ann_ready
+fe_clk to fe_phase and fe_gain      rising_edge
+fr_clk to the ``mac_`` inputs       setup_rising and hold_rising
+==================================  =========================================
+
+The data arcs count from the forwarded clock's edge at its pin with 10 fF
+on it, as the port budgets do. A data arc carries one value for the early
+and the late delay, which lies within 15 ps of full timing at both corners.
+The installed OpenSTA does not create clocks from a Liberty generated_clock
+group, so the chip SDC must define fr_clk and fe_clk on the instance pins
+as clk_rx divided by 4. The latency and uncertainty settings, the 5% derate
+and the func case analysis come from the hand-off SDC. Scan shift timing is
+not in the views.
+
 3 Outline and pins
 ==================
 
 3.1 Outline
 -----------
 
-The outline of run 9 is given below, with the origin at the south-west
+The outline of run 10 is given below, with the origin at the south-west
 corner.
 
 =========================  ===========================================
-Item                       Run 9
+Item                       Run 10
 =========================  ===========================================
 die                        136.674 x 170.910 um (23,359 um2)
 core                       0.540 to 136.134 um by 0.540 to 170.370 um
-standard cells             50,286 cells, 7,106.3 um2
+standard cells             50,450 cells, 7,136.7 um2
 SRAM macros                9, 5,286.9 um2, all inside the outline
 signal layers              M1 to M7
 supply layers              M8 and M9, pins on M9
@@ -105,7 +131,7 @@ same floorplan scripts, and held no shape of the block. The block's M8 and
 M9 supply straps do cross it. clk_rx enters on the west edge 2.6 um south of the
 keep-out, beside scan_clk and rst_n.
 
-Note that the LEF of run 9 obstructs the whole outline on M1 to M9, the
+Note that the LEF of run 10 obstructs the whole outline on M1 to M9, the
 keep-out included, so a router working from the LEF will not use the
 keep-out (section 9).
 
@@ -139,10 +165,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below.
 
 =========  ===================  ===================
-Pin        Run 9, SS            Run 9, FF
+Pin        Run 10, SS           Run 10, FF
 =========  ===================  ===================
-fr_clk     330 ps               200 ps
-fe_clk     322 ps               198 ps
+fr_clk     321 ps               198 ps
+fe_clk     315 ps               200 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -156,37 +182,37 @@ limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
 block's port registers, which was 125 ps after the pclk pin edge at SS in
-run 9. The slack columns give the worst slack of each group in run 9, setup
+run 9. The slack columns give the worst slack of each group in run 10, setup
 at SS and hold at FF, with extracted parasitics and 5% OCV.
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 9 (ps)  run 9 (ps)
+                                                    run 10      run 10
+                                                    (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    258.6       236.5
+rx_sample       clk_rx    pin    arrives 0.03 to    255.8       236.4
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1376.2      78.0
+fe_phase,       fe_clk    pin    output 1.45, hold  1401.8      75.0
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1001.1      15.9
+fr_data and     fr_clk    pin    output 1.6, hold   1027.7      13.2
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  915.3       15.0
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  967.4       22.0
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1491.6      42.1
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1521.7      48.8
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4690.4      8.5
-apb outputs     pclk      mean   output 4.5, hold   4891.5      89.2
+apb inputs      pclk      mean   input 4.5, min 0   4706.9      9.0
+apb outputs     pclk      mean   output 4.5, hold   4889.5      88.6
                                  0
-rst_n           async            one clk_rx period  747.1       cut
+rst_n           async            one clk_rx period  748.2       cut
                                  to the first
                                  synchronizer
 presetn         async            one pclk period    9948.1      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 9 routed database
-and sign-off parasitics, with the functional constraints. They agree with
-the sign-off's own worst output paths (fr_data[13] at +1001.1 ps setup at
-SS, fr_data[0] at +15.9 ps hold at FF).
+The slack figures were measured with OpenROAD on the run 10 routed
+database and sign-off parasitics, with the functional constraints, except
+presetn, whose figure is from run 9.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -267,10 +293,10 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
 ==========  =========  =======  ==============================================
 
 In test mode the clock gates are forced open. The 32 chains hold 6,427 scan
-flops in run 9, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
+flops in run 10, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
 and the others 185 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
 chain mixes clock domains. Chains 10, 14, 22, 26 and 28 invert the shifted
-data once. The shift simulation of run 9 passed through all 32 chains of the
+data once. The shift simulation of run 10 passed through all 32 chains of the
 final netlist in 1,160 scan_clk cycles.
 
 Only the shift is specified and timed. No capture cycle is constrained, so
@@ -284,26 +310,25 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 9 (mW)
+Group                    Run 10 (mW)
 =======================  ============
-clock tree               4.1
+clock tree               4.3
 sequential               10.6
 combinational            13.0
 SRAM macros              33.0
-total, one copy          60.7
-total, eight copies      485
+total, one copy          60.9
+total, eight copies      487
 =======================  ============
 
-The static IR drop of run 9, with an ideal supply at every M9 pin, is given
+The static IR drop of run 10, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ==========================  ======================
-Rail   Worst drop, run 9   Place                       Left of 3% for the top
+Rail   Worst drop, run 10  Place                       Left of 3% for the top
 =====  ==================  ==========================  ======================
-VDD    1.78% (12.5 mV)     cell at (33.3, 142.3) um    1.22%
-VSS    1.67% (11.7 mV)     clock leaf buffer at        1.33%
-                           (49.8, 36.2) um
+VDD    2.33% (16.3 mV)     not read in run 10          0.67%
+VSS    2.11% (14.8 mV)     not read in run 10          0.89%
 =====  ==================  ==========================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -330,7 +355,7 @@ its M8 mesh to the M9 straps outside the outline.
 9 Caveats
 =========
 
-The following limits apply to the run 9 views.
+The following limits apply to the run 10 views.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop
@@ -339,10 +364,10 @@ The following limits apply to the run 9 views.
   (``/opt/signoff/sdc.tcl``), which finds the reference register of the APB
   and scan budgets. An integrator needs that file or the constraints with
   those references resolved.
-- The Liberty views have no arcs for the ports on clk_div4 (the ``fr_`` and
-  ``fe_`` outputs, the ``mac_`` inputs and mac_ann_ready), because the
-  divided clocks are defined on internal pins. Those interfaces must be
-  timed from the netlist and SPEF.
+- The arcs on fr_clk and fe_clk assume about 10 fF on those pins. A heavier
+  load moves the forwarded edge (about 2.6 ps/fF at SS, 1.2 ps/fF at FF)
+  but not the data, so the framer's hold then reads better in the model
+  than in the block.
 - The LEF obstructs the keep-out on every layer. A PLL placed in the
   keep-out needs an abstract with the keep-out left open on M1 to M7.
 - The Liberty views cover SS and FF only.

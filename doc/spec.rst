@@ -813,16 +813,26 @@ and are then fed each from a buffer beside the pin, driven from the net
 above the nearest register leaf of its own clock. The fr_clk and fe_clk pins
 are fed from the first two levels of the clk_div4 tree.
 
-The divider path (flop, inverter, root buffer and clock mux) puts about
-140 ps ahead of the divided trees at the slow corner, so the divided flops
-are reached 50 to 100 ps after the clk_rx flops. The clk_rx flops that cross
-to or from a divided clock are therefore moved late by buffers on their leaf
-nets, to a latest arrival of 345 ps at the slow corner. The architecture
-asks for each crossing group to be set to a signed target, with the
-capturing clock 20 to 60 ps ahead of the launching one. This is met on most
-pairs where clk_rx captures. Where a divided clock captures from clk_rx, it
-is 25 to 71 ps late at the slow corner, and hold on those paths is met by
-hold buffers in the data path. The clock gates are moved to the middle of
+The divider path (flop, inverter, root buffer and clock mux) is built in
+SLVT, and still puts about 100 ps ahead of the divided trees at the slow
+corner. Each divided flop that captures from clk_rx, unless it is a port
+register or also launches to clk_rx, is hung from an early branch: a buffer
+beside the clock mux drives the wire to a region buffer, which feeds the
+group's leaf. An SRAM follows the group that holds most of its write
+registers. Buffers on leaf nets then set each early group and each clk_rx
+crossing leaf. They first keep every pair within 70 ps of crossing skew,
+then put as many pairs as they can inside the target window, with no early
+group more than the domain skew limit allows ahead of its regular tree, and
+no clk_rx crossing flop later than 352 ps in the placement estimate, which
+reads 23 to 29 ps later than the routed extraction. The architecture asks
+for each crossing group to be set to a signed target, with the capturing
+clock 20 to 60 ps ahead of the launching one. In run 10 this is met on 100
+of 116 pairs where clk_rx captures and on 13 of 596 where a divided clock
+captures, at SS. The divided clocks start about 100 ps after the clk_rx mux
+and cross up to 150 um to the capture row and the east column, while the
+clk_rx crossing flops are held by the clk_rx skew limit and the early groups
+by their own domain's. Hold on the other pairs is met by hold buffers in the
+data path. The clock gates are moved to the middle of
 their flops and upsized to ICGx4 before the tree, and clk_rx drives its
 clock mux without a port buffer, which would add 12 ps to every tree.
 

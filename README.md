@@ -9,67 +9,69 @@ before its preamble and writes the converged values back at burst end. The
 block is one flat level, `rxdsp`, in ASAP7 with nine SRAM macros. Since there
 is no hierarchy, the flat timing of the block is the sign-off timing itself.
 
-![Routed layout, run 9](doc/img/rxdsp_routed.png)
+![Routed layout, run 10](doc/img/rxdsp_routed.png)
 
-The picture shows the routed design of run 9 (commit a5e38f4): capture
+The picture shows the routed design of run 10 (commit d03470b): capture
 banks along the north edge, the per-ONU and eye memories along the south
 edge, the PLL keep-out at the north-west corner and the M9 straps. Signal
 wires are on M2 to M7 only.
 
 ## Status
 
-Release 1.0. The design is routed to GDS at the locked outline, and the clean-checkout `make signoff` of run 9 gave SIGNOFF PASS: all 29 checks of the sign-off command pass, in both modes at SS, TT and FF. The block is nevertheless not signed off as a whole, because three of the project's own checks fail and one target is unmet, each standing in signoff/pending (listed under Open below). `signoff run --release` on the same build gave SIGNOFF PASS (30 passed, the record check among them). The release record is runs/release_1_0.rst.
+The design is routed to GDS at the locked outline. Run 10 was built in a clean clone with `make signoff` run twice, as a clean checkout needs. In the second pass every check of the sign-off command passed except the comparison of the committed views, which were then committed from that build; `signoff run --record` on the same build gave SIGNOFF PASS (29 passed), and runs/signoff.csv holds its figures. Every own check of the second pass passed (scan-shift, reset-fourstate, reset-phase, crossing-race, clock-report, crossing-report, crossing-doc, floorplan-final, liberty-ports and the failure cases), so its `make signoff` ended with status 1 only on the views comparison. One target, the signed crossing latency targets, is unmet after two attempts and stands in signoff/pending, so the block is not signed off as a whole. Release 1.0 (run 9) is recorded in runs/release_1_0.rst.
 
-Every figure below comes from run 9 (runs/run09_closing.rst), built from
-commit a5e38f4 (design and flow; RTL frozen at 51ab13b) in a clean clone
-with an empty build folder: bench, coverage, mutants, layout, timing and
-power from its `signoff run --record`, and the clock, crossing and
-floorplan figures from the own checks of its `make signoff`. Timing is with
-extracted parasitics and 5% OCV. The SRAM timing views are typical-only, so
-paths through the SRAMs, power and drop are estimates.
+Every figure below comes from run 10 (runs/run10_crossing_tree.rst), built
+from commit d03470b (design and flow; RTL 64ed9c1) in a clean clone with an
+empty build folder: bench, coverage, mutants, layout, timing and power from
+its sign-off run, and the clock, crossing and floorplan figures from the own
+checks of its `make signoff`. Timing is with extracted parasitics and 5%
+OCV. The SRAM timing views are typical-only, so paths through the SRAMs,
+power and drop are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput at the framer port | 20 symbols per clk_rx cycle | 20 | bench run workload |
 | threshold-acquisition loop | 6 clk_rx cycles or fewer | 5 | bench run threshold |
 | announcement to presets loaded | 5 clk_div4 cycles or fewer | 3 | bench run offsets |
-| RTL lines and branches covered | 90% | 98.0% and 95.5% | sign-off coverage |
+| RTL lines and branches covered | 90% | 98.0% and 95.6% | sign-off coverage |
 | mutants caught | 85% and 70% (control) | 100% and 100% | sign-off mutants |
 | outline | 23,359 um2, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off goals |
-| placed cells | about 50,000 | 50,286 | sign-off placement |
-| setup, both modes, SS TT FF | met | +4.2 ps worst (func, SS) | sign-off slack |
-| hold, both modes, SS TT FF | met | +2.3 ps worst (FF) | sign-off slack |
+| placed cells | about 50,000 | 50,450 | sign-off placement |
+| setup, both modes, SS TT FF | met | +15.9 ps worst (func, SS) | sign-off slack |
+| hold, both modes, SS TT FF | met | +0.35 ps worst (shift, FF), +3.2 ps in func | sign-off slack |
 | rx_sample window from the clk_rx pin | 30 to 330 ps | met | sign-off sdc |
-| insertion delay, clk_rx | 350 ps | 317.7 ps at SS, 190.4 at FF | clock-report |
-| insertion delay, clk_div2 | 420 ps | 353.2 ps at SS, 215.2 at FF | clock-report |
-| insertion delay, clk_div4 | 420 ps | 386.3 ps at SS, 244.0 at FF | clock-report |
-| skew within each domain | 80 ps | clk_rx 65.4, clk_div2 46.3, clk_div4 40.9 ps at SS | clock-report |
-| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -29.2 to 55.2 ps at SS, -17.5 to 35.1 at FF | clock-report |
-| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -77.1 to **84.6** ps at SS (missed), -53.2 to 59.6 at FF | clock-report |
-| SLVT share | 35% of cells | 4.1% of 50,286 cells | floorplan-final |
+| insertion delay, clk_rx | 350 ps | 327.2 ps at SS, 196.6 at FF | clock-report |
+| insertion delay, clk_div2 | 420 ps | 331.3 ps at SS, 204.3 at FF | clock-report |
+| insertion delay, clk_div4 | 420 ps | 365.5 ps at SS, 237.4 at FF | clock-report |
+| skew within each domain | 80 ps | clk_rx 62.5, clk_div2 39.7, clk_div4 45.6 ps at SS | clock-report |
+| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -40.8 to 45.0 ps at SS, -26.3 to 30.0 at FF | clock-report |
+| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -49.2 to 51.9 ps at SS, -45.5 to 46.7 at FF | clock-report |
+| signed crossing targets, capture 20 to 60 ps ahead | every pair | **113 of 712 pairs** at SS (missed) | clock-report |
+| SLVT share | 35% of cells | 4.2% of 50,450 cells | floorplan-final |
 | starting utilization | 52% | 51.8% | floorplan-final |
-| static IR drop | 3% per rail | 1.78% (12.5 mV), worst rail | sign-off ir |
-| power at the workload | reported | 60.7 mW | sign-off power |
+| static IR drop | 3% per rail | 2.33% (16.3 mV), worst rail | sign-off ir |
+| power at the workload | reported | 60.9 mW | sign-off power |
 | router markers, DRC | none | 0, 0 | sign-off routing, drc |
-| hold buffers | as few as the tree allows | 2,728 (641 on clk_rx to divided-clock paths) | hold-buffers |
+| hold buffers | as few as the tree allows | 2,781 (654 on clk_rx to divided-clock paths) | hold-buffers |
 
 ### Closed
 
-- Function: RTL, reference model and bench, 16 of 16 bench items on RTL and on the final netlist, both latency bounds and the throughput, coverage 98.0% of lines and 95.5% of branches, every mutant caught (30 of 30, 20 of 20 in control logic). The bench now covers a start offset of 65,535, APB accesses colliding with traffic on every per-ONU, capture and eye memory, and threshold acquisition on a noisy preamble with both thresholds off centre and a nonzero step; the sustained workload runs with the loop enabled.
-- Threshold loop: each threshold now moves by the sign of the level-estimate votes of the lanes on either side of it, so it is pulled to the eye centre from anywhere in the gap. Latency 5 clk_rx cycles against 6.
+- Function: RTL, reference model and bench, 16 of 16 bench items on RTL and on the final netlist, both latency bounds and the throughput, coverage 98.0% of lines and 95.6% of branches, every mutant caught (30 of 30, 20 of 20 in control logic). The bench covers a start offset of 65,535, APB accesses colliding with traffic on every per-ONU, capture and eye memory, and threshold acquisition on a noisy preamble with both thresholds off centre and a nonzero step; the sustained workload runs with the loop enabled.
+- Crossing race: every clk_rx register that a divided clock reads changes only at edges where that clock does not rise, at reset entry and after loss of signal too, so RTL simulation and silicon capture the same value (own crossing-race: 31 crossings, none changes at a capturing rise).
+- Threshold loop: each threshold moves by the sign of the level-estimate votes of the lanes on either side of it, so it is pulled to the eye centre from anywhere in the gap. Latency 5 clk_rx cycles against 6.
 - Reset: the synchronized rst_n sets the sequencer and the release steps the divider into a known state, so the four-state simulation passes on RTL and the final netlist, and both divided clocks leave every reset at the same clk_rx edge on RTL and the final netlist (doc/reset_result.rst).
+- Clock trees: the divider path is SLVT, the divided flops that capture from clk_rx hang from early branches, and the leaf delays are set per crossing pair. Every insertion, domain skew and crossing-flop skew limit is met at SS and FF; the clk_rx to clk_div4 crossing skew fell from 84.6 ps (run 9) to 51.9 ps.
 - Layout and sign-off: routed on M2 to M7 with nothing in the PLL keep-out, power on M8 and M9, fill and GDS at 136.674 x 170.910 um. Every check of the sign-off command passes, including the rx_sample budget counted from the clk_rx pin, the outline goal, LVS, DRC, equivalence and the rebuilt views.
-- Timing: setup +4.2 ps and hold +2.3 ps worst over func and shift at SS, TT and FF. The last hold miss of run 8 (-0.4 ps) was mended by a scripted ECO that swaps one launch register to RVT on the routed database.
+- Timing: setup +15.9 ps and hold +0.35 ps worst over func and shift at SS, TT and FF. The last five hold misses of the first pass (shift, up to -2.2 ps, from scan_in and mac_ann_valid) were mended by a scripted ECO that swaps the cells on those paths to RVT on the routed database.
 - Crossings: every path between clk_rx, clk_div2 and clk_div4 is timed as synchronous, with no false path, clock group or multicycle among them (doc/crossing_report.rst).
-- Hand-off: LEF and Liberty at SS and FF in views/, GDS, netlist, SPEF and SDC from `make views`, constraints with a reason beside every exception, integration notes.
+- Hand-off: LEF and Liberty at SS and FF in views/, with arcs for every port, the clk_div4 ports against fr_clk and fe_clk; GDS, netlist, SPEF and SDC from `make views`; constraints with a reason beside every exception; integration notes.
 
 ### Open
 
-- Crossing-flop skew between clk_rx and clk_div4 (own clock report): 84.6 ps at SS against 80 ps. The clk_div4 tree is reached through the divider path and came out 6 ps longer than in run 6.
-- Signed crossing targets: met on 31 of 46 clk_div2 to clk_rx and 60 of 70 clk_div4 to clk_rx pairs at SS, on none of the 596 pairs where a divided clock captures from clk_rx, whose clock arrives 8 to 85 ps after the launch clock. Run 7 showed that no divided sink can be reached early enough within the 350 ps clk_rx limit with this divider path; hold there is met by 641 hold buffers. One attempt was made.
-- Race test (own crossing-race): 7 of 31 clk_rx to divided-clock crossings of the RTL still change in a time step where the capturing clock rises: the slicer's end thresholds after loss of signal, and at reset entry the clk_rx registers that the reset request clears. The eye monitor's result crossing, the case found first, passes in operation. Fixing the rest needs an RTL change, which was not made after the freeze.
-- Liberty views (own liberty-ports): no arcs for the ports on clk_div4 (fr_, fe_, mac_ inputs, mac_ann_ready), because the divided clocks are defined on internal pins. rx_sample and APB arcs agree with full timing.
-- Setup margin fell from +13.1 ps (run 6) to +4.2 ps in the filter's first compression stage.
+- Signed crossing targets (signoff/pending): met at SS on 100 of 116 pairs where clk_rx captures and on 13 of 596 where a divided clock captures (113 of 712; run 9: 91). Two attempts were made (run 7 and run 10). The divided clocks still start about 100 ps after the clk_rx mux, the clk_rx crossing flops are held by the clk_rx skew limit, and the early groups by their own domain's skew limit, so only the groups nearest the root can lead their clk_rx partners.
+- Hold buffers were not reduced: 2,781 against 2,728 in run 9. The tree stage's hold repair reads the early branches' long wires pessimistically, and the ECO then added 192 hold buffers on the extracted wires.
+- Hold margin in shift is +0.35 ps at FF, from scan_in to the eye monitor's flops behind their clock gate.
+- `make signoff` from a clean checkout needs two passes, since the last ECO stage reads the sign-off parasitics of the first.
 - The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
 - DRC ran on the windows that the command chose. The SRAM views are typical-only.
 
@@ -118,7 +120,7 @@ the content of its inputs changes.
 ## Hand-off
 
 views/ holds the block's abstract for the chip top, generated by `make
-views` from run 9: the LEF and the Liberty views at SS and FF. Sign-off
+views` from run 10: the LEF and the Liberty views at SS and FF. Sign-off
 compares them with the rebuilt ones. GDS, netlist and SPEF are written to
 build/views and are not committed. The constraints by mode are in
 constraints/, with a reason beside every exception, and the crossing
