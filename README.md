@@ -21,8 +21,9 @@ wires are on M2 to M7 only.
 The design is routed to GDS at the locked outline. Run 10 was built in a clean clone with `make signoff` run twice, as a clean checkout needs. In the second pass every check of the sign-off command passed except the comparison of the committed views, which were then committed from that build; `signoff run --record` on the same build gave SIGNOFF PASS (29 passed), and runs/signoff.csv holds its figures. Every own check of the second pass passed (scan-shift, reset-fourstate, reset-phase, crossing-race, clock-report, crossing-report, crossing-doc, floorplan-final, liberty-ports and the failure cases), so its `make signoff` ended with status 1 only on the views comparison. One target, the signed crossing latency targets, is unmet after two attempts and stands in signoff/pending, so the block is not signed off as a whole. Release 1.0 (run 9) is recorded in runs/release_1_0.rst.
 
 Every figure below comes from run 10 (runs/run10_crossing_tree.rst), built
-from commit d03470b (design and flow; RTL 64ed9c1) in a clean clone with an
-empty build folder: bench, coverage, mutants, layout, timing and power from
+from commit d03470b (design and flow; RTL 64ed9c1) in a clean clone, whose
+stages up to global routing were taken over from the tree trials because
+their input digests matched: bench, coverage, mutants, layout, timing and power from
 its sign-off run, and the clock, crossing and floorplan figures from the own
 checks of its `make signoff`. Timing is with extracted parasitics and 5%
 OCV. The SRAM timing views are typical-only, so paths through the SRAMs,
