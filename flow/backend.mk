@@ -20,12 +20,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
     -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -apply_ndr root_only
 
-# Latest clock arrival (ps, slow corner, placement estimate) that the
-# leaf-net delays give the clk_rx crossing flops. The clk_rx skew limit of
-# 80 ps binds before the insertion limit: the earliest clk_rx sinks are
-# reached at about 252 ps, and the placement estimate reads the crossing
-# flops 23 to 29 ps later than the routed extraction (run 9).
-export CTS_CROSSING_LATE = 352
+# Latest clock arrival (ps, slow corner, as predicted for the routed design)
+# that leaf-net delays give the clk_rx crossing flops: the insertion limit
+# of 350 ps less 5. The skew limit above the earliest clk_rx sink usually
+# binds first (cts_balance.tcl).
+export CTS_CROSSING_LATE = 345
 
 # Delay of one leaf-net buffer at the crossing flops (ps, slow corner, as
 # measured in the tree stage of runs 9 and 10)

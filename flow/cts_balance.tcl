@@ -14,6 +14,7 @@
 set block         [ord::get_db_block]
 set ::dbu         [$block getDbUnitsPerMicron]
 set ::late_limit  [expr {$::env(CTS_CROSSING_LATE) * 1e-12}]
+set ::max_skew    80e-12
 set ::ahead_least 20e-12
 set ::ahead_most  60e-12
 set region_size   [expr {round($::env(CTS_EARLY_REGION) * $::dbu)}]
@@ -22,6 +23,30 @@ proc clock_arrival {pin} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} { error "cts_balance: [get_full_name $pin] has no clock arrival" }
     return [$path arrival]
+}
+
+# Estimate against extraction
+# The placement estimate reads clock arrivals later than the routed
+# extraction, by an amount that depends on the branch. The medians over
+# the crossing flops of run 10 at SS are taken off, so that limits and
+# windows below hold for the routed design (ps): clk_rx 25 (19 to 31),
+# clk_div2 early 14 (10 to 24) and regular 30 (20 to 37), clk_div4 early
+# 29 (26 to 30) and regular 40 (32 to 48).
+array set ::estimate_offset {
+    clk_rx           25e-12
+    clk_div2,early   14e-12
+    clk_div2,regular 30e-12
+    clk_div4,early   29e-12
+    clk_div4,regular 40e-12
+}
+array set ::early_pin {}
+
+proc routed_arrival {pin {clock ""}} {
+    if {$clock eq ""} { set clock [functional_clock $pin] }
+    if {$clock ne "clk_rx"} {
+        set clock $clock,[expr {[info exists ::early_pin([get_full_name $pin])] ? "early" : "regular"}]
+    }
+    return [expr {[clock_arrival $pin] - $::estimate_offset($clock)}]
 }
 
 # The flow's constraints leave test_mode free, so scan_clk reaches every
@@ -48,9 +73,10 @@ proc centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-proc new_clock_buffer {feed name x y} {
+proc new_clock_buffer {feed name x y {master ""}} {
+    if {$master eq ""} { set master $::env(CTS_BUFFER) }
     set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -67,7 +93,7 @@ proc refresh {} {
 }
 
 proc arrivals {names} {
-    lmap name $names {clock_arrival [get_pins $name]}
+    lmap name $names {routed_arrival [get_pins $name]}
 }
 
 # Functional clocks alone, through the clock muxes
@@ -79,12 +105,13 @@ set_case_analysis 0 [get_ports test_mode]
 # A pair is a clk_rx register and a divided register with a data path from
 # one to the other, both named by their clock pins. Both directions are
 # collected from the divided side, whose registers are fewer. A divided
-# register on a port keeps its leaf, because the forwarded clocks lead the
-# port registers on the regular tree.
+# register on a port keeps its leaf, except the fr_ output registers, which
+# move with fr_clk (see the forwarded clock below).
 array set captured_from {}
 array set launching_to  {}
 array set rx_partners   {}
 array set port_register {}
+array set fr_register   {}
 set ::pairs {}
 
 foreach register [all_registers -cells -clock {clk_div2 clk_div4}] {
@@ -107,7 +134,11 @@ foreach register [all_registers -cells -clock {clk_div2 clk_div4}] {
     foreach output [get_pins -of_objects $register -filter "direction == output"] {
         foreach end [get_fanout -from $output -endpoints_only -flat] {
             if {[get_property $end is_port]} {
-                set port_register($divided) 1
+                if {[string match fr_* [get_full_name $end]]} {
+                    set fr_register($divided) 1
+                } else {
+                    set port_register($divided) 1
+                }
                 continue
             }
             if {[get_property $end lib_pin_name] in {SI SE}} continue
@@ -129,7 +160,7 @@ proc on_target {} {
     set count 0
     foreach pair $::pairs {
         lassign $pair launch capture
-        set ahead [expr {[clock_arrival [get_pins $launch]] - [clock_arrival [get_pins $capture]]}]
+        set ahead [expr {[routed_arrival [get_pins $launch]] - [routed_arrival [get_pins $capture]]}]
         if {$ahead >= $::ahead_least - 1e-13 && $ahead <= $::ahead_most + 1e-13} { incr count }
     }
     return $count
@@ -147,7 +178,31 @@ puts "cts_balance: [on_target] of [llength $::pairs] pairs on target on the regu
 # Groups close together share a region buffer, and each region has a
 # buffer beside the clock mux that drives the long wire to it. An SRAM
 # written by a moved group is clocked from the same branch, so that the
-# 50 ps hold at its data pins is kept.
+# 50 ps hold at its data pins is kept. The divided trees start about
+# 100 ps behind the clk_rx root, so their buffers are SLVT, early branches
+# and regular trees alike. A larger buffer at the mux made the mux itself
+# slower.
+set ::early_buffer BUFx12_ASAP7_75t_SL
+set ::trunk_buffer BUFx12_ASAP7_75t_SL
+
+set swapped 0
+foreach clock {clk_div2 clk_div4} {
+    set mux [$block findInst u_clkrst.u_[string range $clock 4 end]_mux.u_out]
+    set queue [list [[$mux findITerm Y] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF*_ASAP7_75t_L $master]} continue
+            $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+            incr swapped
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "cts_balance: $swapped buffers of the divided trees in SLVT"
 set early_groups {}
 set index 0
 foreach clock {clk_div2 clk_div4} {
@@ -197,13 +252,14 @@ foreach clock {clk_div2 clk_div4} {
     foreach region $regions {
         lassign $region rx ry members
         incr offset [expr {round(1.5 * $::dbu)}]
-        set trunk [new_clock_buffer $root early_${clock}_$index [expr {$mux_x + $offset}] [expr {$mux_y + round(0.54 * $::dbu)}]]
+        set trunk [new_clock_buffer $root early_${clock}_$index [expr {$mux_x + $offset}] [expr {$mux_y + round(0.54 * $::dbu)}] \
+            $::trunk_buffer]
         set feed $trunk
         if {[llength $members] > 1} {
             set all {}
             foreach leaf $members { lappend all {*}$leaves($leaf) }
             lassign [centre $all] cx cy
-            set feed [new_clock_buffer $trunk early_${clock}_${index}_region $cx $cy]
+            set feed [new_clock_buffer $trunk early_${clock}_${index}_region $cx $cy $::early_buffer]
         }
         foreach leaf $members {
             set net   [$block findNet $leaf]
@@ -219,23 +275,68 @@ foreach clock {clk_div2 clk_div4} {
                 set input [$driver findITerm A]
                 $input disconnect
                 $input connect $feed
+                $driver swapMaster [[ord::get_db] findMaster $::early_buffer]
                 set group_net $net
             } else {
                 lassign [centre $moved] gx gy
-                set group_net [new_clock_buffer $feed early_${clock}_${index}_[llength $early_groups] $gx $gy]
+                set group_net [new_clock_buffer $feed early_${clock}_${index}_[llength $early_groups] $gx $gy $::early_buffer]
                 foreach pin $moved {
                     $pin disconnect
                     $pin connect $group_net
                 }
             }
             lappend early_groups [list $group_net $leaf_names($leaf) $feed]
+            foreach name $leaf_names($leaf) { set ::early_pin($name) 1 }
         }
         incr index
     }
     puts "cts_balance: $clock, [llength [array names leaves]] leaf groups in [llength $regions] early regions"
 }
 
+# ----------------------------------------------------------------------------
+# Forwarded clock to the framer
+# ----------------------------------------------------------------------------
+# The fr_ output registers now hang from early branches, so fr_clk has to
+# lead them for the framer's hold. Its port buffer is fed by a trunk of its
+# own from beside the clk_div4 mux, with a repeater halfway along the wire.
+set fr_net [[$block findBTerm fr_clk] getNet]
+set port_buffer ""
+foreach iterm [$fr_net getITerms] {
+    if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+}
+if {$port_buffer eq ""} { error "cts_balance: fr_clk has no port buffer" }
+set port_input [$port_buffer findITerm A]
+set old_net [$port_input getNet]
+set old_driver ""
+foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} { set old_driver [$iterm getInst] }
+}
+
+set mux [$block findInst u_clkrst.u_div4_mux.u_out]
+lassign [$mux getLocation] mux_x mux_y
+lassign [$port_buffer getLocation] port_x port_y
+set trunk [new_clock_buffer [[$mux findITerm Y] getNet] early_fr_clk \
+    [expr {$mux_x - round(1.5 * $::dbu)}] [expr {$mux_y + round(0.54 * $::dbu)}] $::trunk_buffer]
+set repeater [new_clock_buffer $trunk early_fr_clk_repeater \
+    [expr {($mux_x + $port_x) / 2}] [expr {($mux_y + $port_y) / 2}] $::early_buffer]
+$port_input disconnect
+$port_input connect $repeater
+
+# The branch that fed fr_clk before is left without a load
+set loads 0
+foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+}
+if {!$loads && $old_driver ne ""} {
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+}
+set ::fr_clock_pin [get_pins [$port_buffer getName]/Y]
+set ::early_pin([$port_buffer getName]/Y) 1
+
 refresh
+puts [format "cts_balance: fr_clk from its own trunk, %.1f ps at the port buffer" \
+    [expr {[routed_arrival $::fr_clock_pin clk_div4] * 1e12}]]
 puts "cts_balance: [llength $early_groups] early groups, [on_target] of [llength $::pairs] pairs on target"
 
 # ----------------------------------------------------------------------------
@@ -292,22 +393,22 @@ proc delay_count {terms least room} {
 }
 
 # An early group stays within the domain's skew limit of the latest sink of
-# its clock on the regular tree, less a margin for the estimate. On global
-# routes the clk_div4 tree read 25 ps longer against its early branches than
-# at placement, and the clk_div2 tree 8 ps (trials of run 10).
-set ::skew_bound 70e-12
-array set domain_bound {clk_div2 70e-12 clk_div4 53e-12}
+# its clock on the regular tree. The limits are taken on the arrivals
+# predicted for the routed design, less 10 ps for the spread of the
+# estimate's offsets.
+set ::skew_bound   [expr {$::max_skew - 10e-12}]
+set ::domain_bound [expr {$::max_skew - 10e-12}]
+
+# The fr_ registers lead fr_clk by 40 ps at most. In run 10 they led it by
+# 45 ps at FF, and the framer's hold had 13 ps to spare.
+set ::fr_lead 40e-12
 array set regular_latest {}
-array set early_pin {}
-foreach group $early_groups {
-    foreach name [lindex $group 1] { set early_pin($name) 1 }
-}
 foreach clock {clk_div2 clk_div4} {
     set latest 0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name $pin]
-        if {[info exists early_pin($name)] || [functional_clock $pin] ne $clock} continue
-        set latest [expr {max($latest, [clock_arrival $pin])}]
+        if {[info exists ::early_pin($name)] || [functional_clock $pin] ne $clock} continue
+        set latest [expr {max($latest, [routed_arrival $pin $clock])}]
     }
     set regular_latest($clock) $latest
     puts [format "cts_balance: %s latest regular sink %.1f ps" $clock [expr {$latest * 1e12}]]
@@ -318,13 +419,19 @@ foreach group $early_groups {
     lassign $group group_net names feed
     set terms {}
     foreach name $names {
-        set own [clock_arrival [get_pins $name]]
+        set own [routed_arrival [get_pins $name]]
         foreach launch $captured_from($name) {
-            lappend terms [list $own [clock_arrival [get_pins $launch]] 1]
+            lappend terms [list $own [routed_arrival [get_pins $launch]] 1]
         }
     }
     set clock [functional_clock [get_pins [lindex $names 0]]]
-    set least [expr {$regular_latest($clock) - $domain_bound($clock) - [tcl::mathfunc::min {*}[arrivals $names]]}]
+    set floor [expr {$regular_latest($clock) - $::domain_bound}]
+    foreach name $names {
+        if {[info exists fr_register($name)]} {
+            set floor [expr {max($floor, [routed_arrival $::fr_clock_pin clk_div4] - $::fr_lead)}]
+        }
+    }
+    set least [expr {$floor - [tcl::mathfunc::min {*}[arrivals $names]]}]
     set count [delay_count $terms $least 1.0]
     if {$count} {
         delay_pins $names $count
@@ -387,37 +494,122 @@ refresh
 puts "cts_balance: $moved_srams SRAMs moved with their write registers"
 
 # ----------------------------------------------------------------------------
-# Delay per clk_rx leaf
+# Delay per divided launch flop
 # ----------------------------------------------------------------------------
-# The clk_rx crossing flops of one leaf net move together, and none beyond
-# the late limit.
-array set rx_leaves {}
-foreach name [array names rx_partners] {
-    lappend rx_leaves([[[odb_iterm $name] getNet] getName]) $name
-}
-set moved 0
-foreach leaf [lsort [array names rx_leaves]] {
-    set names $rx_leaves($leaf)
+# A divided flop that launches to clk_rx takes its own number of leaf
+# buffers, up to the latest regular sink of its clock, so that the domain
+# skew does not grow.
+array set subgroups {}
+foreach name [lsort [array names launching_to]] {
+    if {[info exists ::early_pin($name)]} continue
+    set clock [functional_clock [get_pins $name]]
+    set own [routed_arrival [get_pins $name]]
     set terms {}
-    foreach name $names {
-        set own [clock_arrival [get_pins $name]]
-        foreach {role partner} $rx_partners($name) {
-            lappend terms [list $own [clock_arrival [get_pins $partner]] [expr {$role eq "launch"}]]
-        }
+    foreach capture $launching_to($name) {
+        lappend terms [list $own [routed_arrival [get_pins $capture]] 0]
     }
-    set room [expr {$::late_limit - [tcl::mathfunc::max {*}[arrivals $names]]}]
-    set count [delay_count $terms 0.0 $room]
+    set count [delay_count $terms 0.0 [expr {$regular_latest($clock) - $own}]]
     if {$count} {
-        delay_pins $names $count
-        incr moved [llength $names]
+        lappend subgroups([[[odb_iterm $name] getNet] getName],$count) $name
     }
+}
+foreach key [lsort [array names subgroups]] {
+    delay_pins $subgroups($key) [lindex [split $key ,] end]
 }
 refresh
+puts "cts_balance: [array size subgroups] divided launch flop groups delayed, [on_target] of [llength $::pairs] pairs on target"
+
+# ----------------------------------------------------------------------------
+# Delay per clk_rx flop
+# ----------------------------------------------------------------------------
+# Each clk_rx crossing flop takes its own number of leaf buffers, none
+# beyond the late limit or the skew limit above the earliest clk_rx sink.
+# The flops of one leaf net with the same number share the buffers. A
+# buffer that drives few flops is faster than one step, so a second round
+# adds a buffer where the first fell short. The divider flops on the
+# clk_rx root and the clock gates are no sinks.
+#
+# In run 10 the clk_rx skew grew by 6 ps from this estimate to the routed
+# design, the latest sinks being read less late than the earliest, so the
+# clk_rx crossing flops keep 14 ps below the skew limit.
+set rx_skew_bound [expr {$::max_skew - 14e-12}]
+
+proc rx_sinks {dividers} {
+    set found {}
+    foreach pin [all_registers -clock clk_rx -clock_pins] {
+        if {[get_full_name $pin] in $dividers || [functional_clock $pin] ne "clk_rx"} continue
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+set dividers {}
+foreach clock {clk_div2 clk_div4} {
+    foreach source [get_property [get_clocks $clock] sources] {
+        foreach start [get_fanin -to $source -startpoints_only -flat] {
+            lappend dividers [get_full_name $start]
+        }
+    }
+}
+set earliest [tcl::mathfunc::min {*}[lmap pin [rx_sinks $dividers] {routed_arrival $pin clk_rx}]]
+set rx_limit [expr {min($::late_limit, $earliest + $rx_skew_bound)}]
+puts [format "cts_balance: earliest clk_rx sink %.1f ps, crossing flops up to %.1f ps" [expr {$earliest * 1e12}] [expr {$rx_limit * 1e12}]]
+
+set moved 0
+foreach round {1 2} {
+    array unset subgroups
+    array set subgroups {}
+    foreach name [lsort [array names rx_partners]] {
+        set own [routed_arrival [get_pins $name]]
+        set terms {}
+        foreach {role partner} $rx_partners($name) {
+            lappend terms [list $own [routed_arrival [get_pins $partner]] [expr {$role eq "launch"}]]
+        }
+        set count [delay_count $terms 0.0 [expr {$rx_limit - $own}]]
+        if {$count} {
+            lappend subgroups([[[odb_iterm $name] getNet] getName],$count) $name
+        }
+    }
+    foreach key [lsort [array names subgroups]] {
+        delay_pins $subgroups($key) [lindex [split $key ,] end]
+        incr moved [llength $subgroups($key)]
+    }
+    refresh
+    puts "cts_balance: round $round, [array size subgroups] clk_rx flop groups delayed, [on_target] of [llength $::pairs] pairs on target"
+}
+
+# A leaf that lost flops to the delays drives the rest of them earlier.
+# Leaves whose sinks all fell below the skew limit under the latest
+# crossing flop take one buffer.
+foreach round {1 2} {
+    array unset arrival
+    array unset leaf_sinks
+    array set leaf_sinks {}
+    foreach pin [rx_sinks $dividers] {
+        set name [get_full_name $pin]
+        set arrival($name) [routed_arrival $pin clk_rx]
+        lappend leaf_sinks([[[odb_iterm $name] getNet] getName]) $name
+    }
+    set latest [tcl::mathfunc::max {*}[lmap name [array names arrival] {set arrival($name)}]]
+    set raised 0
+    foreach leaf [lsort [array names leaf_sinks]] {
+        set names $leaf_sinks($leaf)
+        if {[tcl::mathfunc::max {*}[lmap name $names {set arrival($name)}]] >= $latest - $rx_skew_bound} continue
+        delay_pins $names 1
+        incr raised
+    }
+    refresh
+    set values [lmap pin [rx_sinks $dividers] {routed_arrival $pin clk_rx}]
+    puts [format "cts_balance: %d early clk_rx leaves delayed, clk_rx sinks %.1f to %.1f ps" $raised \
+        [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+    if {!$raised} break
+}
 
 set own [arrivals [array names rx_partners]]
-puts [format "cts_balance: %d delay buffers, %d clk_rx crossing flops moved, now %.1f to %.1f ps, limit %.0f ps" \
+puts [format "cts_balance: %d delay buffers, %d clk_rx crossing flop moves, now %.1f to %.1f ps, limit %.0f ps" \
     $::crossing_delays $moved [expr {[tcl::mathfunc::min {*}$own] * 1e12}] \
-    [expr {[tcl::mathfunc::max {*}$own] * 1e12}] [expr {$::late_limit * 1e12}]]
-puts "cts_balance: [on_target] of [llength $::pairs] pairs on target, placement parasitics"
+    [expr {[tcl::mathfunc::max {*}$own] * 1e12}] [expr {$rx_limit * 1e12}]]
+puts "cts_balance: [on_target] of [llength $::pairs] pairs on target, as predicted for the routed design"
 
 unset_case_analysis [get_ports test_mode]
