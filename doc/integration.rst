@@ -12,11 +12,12 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. The closing run is run 10, built
-from commit d03470b with the RTL of commit 64ed9c1. Every figure in this
-document is marked with the run that gave it. Run 10 changed the clock tree
-and the RTL against run 9 but not the floorplan, pins or grid scripts, so
-the pin map, keep-out and strap figures read on run 9 still describe it.
+The block is one flat ASAP7 hard macro. The closing run is run 11, built
+from commit 2f0450e with the RTL of commit 64ed9c1. Every figure in this
+document is marked with the run that gave it. Runs 10 and 11 changed the
+clock tree, and run 10 the RTL, against run 9, but not the floorplan, pins
+or grid scripts, so the pin map, keep-out and strap figures read on run 9
+still describe them.
 
 2 Hand-off views
 ================
@@ -72,15 +73,15 @@ not in the views.
 3.1 Outline
 -----------
 
-The outline of run 10 is given below, with the origin at the south-west
+The outline of run 11 is given below, with the origin at the south-west
 corner.
 
 =========================  ===========================================
-Item                       Run 10
+Item                       Run 11
 =========================  ===========================================
 die                        136.674 x 170.910 um (23,359 um2)
 core                       0.540 to 136.134 um by 0.540 to 170.370 um
-standard cells             50,450 cells, 7,136.7 um2
+standard cells             49,925 cells, 7,084.9 um2
 SRAM macros                9, 5,286.9 um2, all inside the outline
 signal layers              M1 to M7
 supply layers              M8 and M9, pins on M9
@@ -131,7 +132,7 @@ same floorplan scripts, and held no shape of the block. The block's M8 and
 M9 supply straps do cross it. clk_rx enters on the west edge 2.6 um south of the
 keep-out, beside scan_clk and rst_n.
 
-Note that the LEF of run 10 obstructs the whole outline on M1 to M9, the
+Note that the LEF of run 11 obstructs the whole outline on M1 to M9, the
 keep-out included, so a router working from the LEF will not use the
 keep-out (section 9).
 
@@ -153,8 +154,9 @@ fe_clk     out   311.04 MHz   clk_div4, clock of the front-end side of the
                               fe_phase and fe_gain ports
 =========  ====  ===========  ===============================================
 
-fr_clk and fe_clk are the block's own clk_div4, taken from early branches of
-its tree. The framer must clock every register that meets an ``fr_`` or
+fr_clk and fe_clk are the block's own clk_div4. fr_clk has a trunk of its
+own from the clk_div4 mux, so that it leads the ``fr_`` registers, and
+fe_clk is taken from the first levels of the clk_div4 tree. The framer must clock every register that meets an ``fr_`` or
 ``mac_`` port from fr_clk, and the front end must capture fe_phase and
 fe_gain on the rising edge of fe_clk. Each forwarded clock should be routed
 beside its bus, because the budgets of section 5 count from the clock edge at
@@ -165,10 +167,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below.
 
 =========  ===================  ===================
-Pin        Run 10, SS           Run 10, FF
+Pin        Run 11, SS           Run 11, FF
 =========  ===================  ===================
-fr_clk     321 ps               198 ps
-fe_clk     315 ps               200 ps
+fr_clk     279 ps               169 ps
+fe_clk     346 ps               224 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -181,38 +183,37 @@ The budgets below are those of the functional constraints and the sign-off
 limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
-block's port registers, which was 125 ps after the pclk pin edge at SS in
-run 9. The slack columns give the worst slack of each group in run 10, setup
-at SS and hold at FF, with extracted parasitics and 5% OCV.
+block's port registers, which was 131 ps after the pclk pin edge at SS in
+run 11. The slack columns give the worst slack of each group in run 11,
+setup at SS and hold at FF, with extracted parasitics and 5% OCV.
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 10      run 10
+                                                    run 11      run 11
                                                     (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    255.8       236.4
+rx_sample       clk_rx    pin    arrives 0.03 to    256.5       235.5
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1401.8      75.0
+fe_phase,       fe_clk    pin    output 1.45, hold  1403.3      75.4
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1027.7      13.2
+fr_data and     fr_clk    pin    output 1.6, hold   1047.6      28.8
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  967.4       22.0
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  744.3       35.9
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1521.7      48.8
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1448.9      89.9
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4706.9      9.0
-apb outputs     pclk      mean   output 4.5, hold   4889.5      88.6
+apb inputs      pclk      mean   input 4.5, min 0   4713.3      8.7
+apb outputs     pclk      mean   output 4.5, hold   4892.2      89.5
                                  0
-rst_n           async            one clk_rx period  748.2       cut
+rst_n           async            one clk_rx period  748.7       cut
                                  to the first
                                  synchronizer
-presetn         async            one pclk period    9948.1      cut
+presetn         async            one pclk period    9940.7      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 10 routed
-database and sign-off parasitics, with the functional constraints, except
-presetn, whose figure is from run 9.
+The slack figures were measured with OpenROAD on the run 11 routed
+database and sign-off parasitics, with the functional constraints.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -293,10 +294,10 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
 ==========  =========  =======  ==============================================
 
 In test mode the clock gates are forced open. The 32 chains hold 6,427 scan
-flops in run 10, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
+flops in run 11, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
 and the others 185 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
 chain mixes clock domains. Chains 10, 14, 22, 26 and 28 invert the shifted
-data once. The shift simulation of run 10 passed through all 32 chains of the
+data once. The shift simulation of run 11 passed through all 32 chains of the
 final netlist in 1,160 scan_clk cycles.
 
 Only the shift is specified and timed. No capture cycle is constrained, so
@@ -310,25 +311,25 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 10 (mW)
+Group                    Run 11 (mW)
 =======================  ============
-clock tree               4.3
+clock tree               4.5
 sequential               10.6
 combinational            13.0
 SRAM macros              33.0
-total, one copy          60.9
-total, eight copies      487
+total, one copy          61.1
+total, eight copies      489
 =======================  ============
 
-The static IR drop of run 10, with an ideal supply at every M9 pin, is given
+The static IR drop of run 11, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ==========================  ======================
-Rail   Worst drop, run 10  Place                       Left of 3% for the top
+Rail   Worst drop, run 11  Place                       Left of 3% for the top
 =====  ==================  ==========================  ======================
-VDD    2.33% (16.3 mV)     not read in run 10          0.67%
-VSS    2.11% (14.8 mV)     not read in run 10          0.89%
+VDD    2.35% (16.4 mV)     clock root, (33.2, 143.4)   0.65%
+VSS    2.50% (17.5 mV)     clock root, (33.4, 142.6)   0.50%
 =====  ==================  ==========================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -355,7 +356,7 @@ its M8 mesh to the M9 straps outside the outline.
 9 Caveats
 =========
 
-The following limits apply to the run 10 views.
+The following limits apply to the run 11 views.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop
@@ -371,6 +372,6 @@ The following limits apply to the run 10 views.
 - The LEF obstructs the keep-out on every layer. A PLL placed in the
   keep-out needs an abstract with the keep-out left open on M1 to M7.
 - The Liberty views cover SS and FF only.
-- DRC ran on 51 of the die's 252 windows, as the sign-off command chose them,
-  and 23,030 markers in 17 rules that stock blocks also break were not
-  judged.
+- DRC ran on 51 windows of the die, as the sign-off command chose them,
+  and 23,132 markers in 16 rules that stock blocks also break were not
+  judged (run 11).

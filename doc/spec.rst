@@ -803,38 +803,47 @@ on M1 to M7.
 Insertion delay, counted from the clk_rx pin, is at most 350 ps for clk_rx
 and 420 ps for the divided clocks, dividers included. Skew is at most 80 ps
 within each domain, and between clk_rx and each divided clock at the flops
-that cross between them. The three trees use the same buffer cell (BUFx12),
+that cross between them. The three trees use the same buffer size (BUFx12),
 wire layer setting (M5) and non-default rule (root only). The cluster size of
 30 sinks and 50 um gives the divided trees a path depth of 2 to 3 buffers
 against 4 to 5 on clk_rx. The divider flops sit beside the clk_rx root and
 are clocked from the root net, so no part of the clk_rx tree lies in the
 divided clocks. The SRAM clock pins are taken off before the tree is built
 and are then fed each from a buffer beside the pin, driven from the net
-above the nearest register leaf of its own clock. The fr_clk and fe_clk pins
-are fed from the first two levels of the clk_div4 tree.
+above the nearest register leaf of its own clock. The fe_clk pin is fed
+from the first two levels of the clk_div4 tree.
 
-The divider path (flop, inverter, root buffer and clock mux) is built in
-SLVT, and still puts about 100 ps ahead of the divided trees at the slow
-corner. Each divided flop that captures from clk_rx, unless it is a port
-register or also launches to clk_rx, is hung from an early branch: a buffer
-beside the clock mux drives the wire to a region buffer, which feeds the
-group's leaf. An SRAM follows the group that holds most of its write
-registers. Buffers on leaf nets then set each early group and each clk_rx
-crossing leaf. They first keep every pair within 70 ps of crossing skew,
-then put as many pairs as they can inside the target window, with no early
-group more than the domain skew limit allows ahead of its regular tree, and
-no clk_rx crossing flop later than 352 ps in the placement estimate, which
-reads 23 to 29 ps later than the routed extraction. The architecture asks
-for each crossing group to be set to a signed target, with the capturing
-clock 20 to 60 ps ahead of the launching one. In run 10 this is met on 100
-of 116 pairs where clk_rx captures and on 13 of 596 where a divided clock
-captures, at SS. The divided clocks start about 100 ps after the clk_rx mux
-and cross up to 150 um to the capture row and the east column, while the
-clk_rx crossing flops are held by the clk_rx skew limit and the early groups
-by their own domain's. Hold on the other pairs is met by hold buffers in the
-data path. The clock gates are moved to the middle of
-their flops and upsized to ICGx4 before the tree, and clk_rx drives its
-clock mux without a port buffer, which would add 12 ps to every tree.
+The divider path (flop, inverter, root buffer and clock mux) and every
+buffer of the divided trees are SLVT, so that the divided clocks, which
+start about 100 ps after the clk_rx mux, still reach their latest sinks
+earlier than clk_rx reaches its own. Each divided flop that captures from
+clk_rx, unless it also launches to clk_rx or sits on a port other than
+``fr_``, is hung from an early branch: a buffer beside the clock mux drives
+the wire to a region buffer, which feeds the group's leaf. An SRAM follows
+the group that holds most of its write registers. The ``fr_`` output
+registers are among the early groups, so the fr_clk port buffer is fed from
+a trunk of its own beside the clk_div4 mux, with one repeater, and leads
+them.
+
+Buffers on leaf nets then set the arrivals. Each early group takes its
+delay first, then each divided flop that launches to clk_rx, up to the
+latest regular sink of its domain, and last each clk_rx crossing flop, in
+two rounds. Each count first keeps every pair of the flop within
+70 ps of crossing skew and then puts as many pairs as it can inside the
+target window with 5 ps to spare. The counts are judged on the placement
+estimate less the offsets that run 10 measured against the routed
+extraction (clk_rx 25 ps, divided early branches 14 and 29 ps, regular
+divided trees 30 and 40 ps). No early group leads the latest regular sink of
+its domain by more than 70 ps, and no clk_rx crossing flop is later than
+345 ps or more than 66 ps after the earliest clk_rx sink. A leaf whose
+remaining flops fall below that bound after the split takes one buffer.
+Each crossing group has a signed latency target, with the capturing clock
+20 to 60 ps ahead of the launching one, so that hold at the coincident edge
+holds under 5% OCV on the unshared trees. Hold on the pairs that miss it is
+met by hold buffers in the data path. The clock
+gates are moved to the middle of their flops and upsized to ICGx4 before the
+tree, and clk_rx drives its clock mux without a port buffer, which would add
+12 ps to every tree.
 
 Signals use M1 to M7 and power uses M8 and M9, fed as block pins on M9. The
 grid is M1 and M2 rails, sparse M5, M6 and M7 straps, an M8 and M9 mesh, and
