@@ -9,25 +9,25 @@ before its preamble and writes the converged values back at burst end. The
 block is one flat level, `rxdsp`, in ASAP7 with nine SRAM macros. Since there
 is no hierarchy, the flat timing of the block is the sign-off timing itself.
 
-![Routed layout, run 10](doc/img/rxdsp_routed.png)
+![Routed layout, run 11](doc/img/rxdsp_routed.png)
 
-The picture shows the routed design of run 10 (commit d03470b): capture
+The picture shows the routed design of run 11 (commit 2f0450e): capture
 banks along the north edge, the per-ONU and eye memories along the south
 edge, the PLL keep-out at the north-west corner and the M9 straps. Signal
 wires are on M2 to M7 only.
 
 ## Status
 
-The design is routed to GDS at the locked outline. Run 10 was built in a clean clone with `make signoff` run twice, as a clean checkout needs. In the second pass every check of the sign-off command passed except the comparison of the committed views, which were then committed from that build; `signoff run --record` on the same build gave SIGNOFF PASS (29 passed), and runs/signoff.csv holds its figures. Every own check of the second pass passed (scan-shift, reset-fourstate, reset-phase, crossing-race, clock-report, crossing-report, crossing-doc, floorplan-final, liberty-ports and the failure cases), so its `make signoff` ended with status 1 only on the views comparison. One target, the signed crossing latency targets, is unmet after two attempts and stands in signoff/pending, so the block is not signed off as a whole. Release 1.0 (run 9) is recorded in runs/release_1_0.rst.
+The design is routed to GDS at the locked outline. Run 11 was built in a clean clone with one `make signoff`: every check of the sign-off command passed except the comparison of the committed views, which were then committed from that build (923e643), and `signoff run --record` on the same build gave SIGNOFF PASS, whose figures are in runs/signoff.csv. Every own check of that `make signoff` passed (scan-shift, reset-fourstate, reset-phase, crossing-race, clock-report, crossing-report, crossing-doc, floorplan-final, liberty-ports and the failure cases). One target, the signed crossing latency targets, is still unmet after three attempts and stands in signoff/pending, so the block is not signed off as a whole. Release 1.0 (run 9) is recorded in runs/release_1_0.rst.
 
-Every figure below comes from run 10 (runs/run10_crossing_tree.rst), built
-from commit d03470b (design and flow; RTL 64ed9c1) in a clean clone, whose
-stages up to global routing were taken over from the tree trials because
-their input digests matched: bench, coverage, mutants, layout, timing and power from
-its sign-off run, and the clock, crossing and floorplan figures from the own
-checks of its `make signoff`. Timing is with extracted parasitics and 5%
-OCV. The SRAM timing views are typical-only, so paths through the SRAMs,
-power and drop are estimates.
+Every figure below comes from run 11 (runs/run11_crossing_prediction.rst),
+built from commit 2f0450e (design and flow; RTL 64ed9c1) in a clean clone,
+whose stages up to global routing were taken over from the tree trials
+because their input digests matched: bench, coverage, mutants, layout,
+timing and power from its sign-off run, and the clock, crossing and
+floorplan figures from the own checks of its `make signoff`. Timing is with
+extracted parasitics and 5% OCV. The SRAM timing views are typical-only, so
+paths through the SRAMs, power and drop are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,23 +37,23 @@ power and drop are estimates.
 | RTL lines and branches covered | 90% | 98.0% and 95.6% | sign-off coverage |
 | mutants caught | 85% and 70% (control) | 100% and 100% | sign-off mutants |
 | outline | 23,359 um2, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off goals |
-| placed cells | about 50,000 | 50,450 | sign-off placement |
-| setup, both modes, SS TT FF | met | +15.9 ps worst (func, SS) | sign-off slack |
-| hold, both modes, SS TT FF | met | +0.35 ps worst (shift, FF), +3.2 ps in func | sign-off slack |
+| placed cells | about 50,000 | 49,925 | sign-off placement |
+| setup, both modes, SS TT FF | met | +11.1 ps worst (func, SS) | sign-off slack |
+| hold, both modes, SS TT FF | met | +0.36 ps worst (func and shift, FF) | sign-off slack |
 | rx_sample window from the clk_rx pin | 30 to 330 ps | met | sign-off sdc |
-| insertion delay, clk_rx | 350 ps | 327.2 ps at SS, 196.6 at FF | clock-report |
-| insertion delay, clk_div2 | 420 ps | 331.3 ps at SS, 204.3 at FF | clock-report |
-| insertion delay, clk_div4 | 420 ps | 365.5 ps at SS, 237.4 at FF | clock-report |
-| skew within each domain | 80 ps | clk_rx 62.5, clk_div2 39.7, clk_div4 45.6 ps at SS | clock-report |
-| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -40.8 to 45.0 ps at SS, -26.3 to 30.0 at FF | clock-report |
-| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -49.2 to 51.9 ps at SS, -45.5 to 46.7 at FF | clock-report |
-| signed crossing targets, capture 20 to 60 ps ahead | every pair | **113 of 712 pairs** at SS (missed) | clock-report |
-| SLVT share | 35% of cells | 4.2% of 50,450 cells | floorplan-final |
+| insertion delay, clk_rx | 350 ps | 326.8 ps at SS, 197.6 at FF | clock-report |
+| insertion delay, clk_div2 | 420 ps | 305.8 ps at SS, 195.2 at FF | clock-report |
+| insertion delay, clk_div4 | 420 ps | 349.4 ps at SS, 235.3 at FF | clock-report |
+| skew within each domain | 80 ps | clk_rx 60.0, clk_div2 50.0, clk_div4 65.9 ps at SS | clock-report |
+| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -54.8 to 29.6 ps at SS, -32.3 to 28.3 at FF | clock-report |
+| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -62.8 to 23.3 ps at SS, -60.3 to 31.7 at FF | clock-report |
+| signed crossing targets, capture 20 to 60 ps ahead | every pair | **481 of 712 pairs** at SS (missed) | clock-report |
+| SLVT share | 35% of cells | 4.5% of 49,925 cells | floorplan-final |
 | starting utilization | 52% | 51.8% | floorplan-final |
-| static IR drop | 3% per rail | 2.33% (16.3 mV), worst rail | sign-off ir |
-| power at the workload | reported | 60.9 mW | sign-off power |
+| static IR drop | 3% per rail | 2.50% (17.5 mV), worst rail | sign-off ir |
+| power at the workload | reported | 61.1 mW | sign-off power |
 | router markers, DRC | none | 0, 0 | sign-off routing, drc |
-| hold buffers | as few as the tree allows | 2,781 (654 on clk_rx to divided-clock paths) | hold-buffers |
+| hold buffers | as few as the tree allows | 2,242 (313 on clk_rx to divided-clock paths) | hold-buffers |
 
 ### Closed
 
@@ -61,18 +61,20 @@ power and drop are estimates.
 - Crossing race: every clk_rx register that a divided clock reads changes only at edges where that clock does not rise, at reset entry and after loss of signal too, so RTL simulation and silicon capture the same value (own crossing-race: 31 crossings, none changes at a capturing rise).
 - Threshold loop: each threshold moves by the sign of the level-estimate votes of the lanes on either side of it, so it is pulled to the eye centre from anywhere in the gap. Latency 5 clk_rx cycles against 6.
 - Reset: the synchronized rst_n sets the sequencer and the release steps the divider into a known state, so the four-state simulation passes on RTL and the final netlist, and both divided clocks leave every reset at the same clk_rx edge on RTL and the final netlist (doc/reset_result.rst).
-- Clock trees: the divider path is SLVT, the divided flops that capture from clk_rx hang from early branches, and the leaf delays are set per crossing pair. Every insertion, domain skew and crossing-flop skew limit is met at SS and FF; the clk_rx to clk_div4 crossing skew fell from 84.6 ps (run 9) to 51.9 ps.
+- Clock trees: the divided trees are SLVT, the divided flops that capture from clk_rx (the `fr_` registers among them) hang from early branches with fr_clk on a trunk of its own ahead of them, and the leaf delays are judged on arrivals predicted for the routed design and set per clk_rx flop. Every insertion, domain skew and crossing-flop skew limit is met at SS and FF, and the pairs on their signed target rose from 113 (run 10) to 481 of 712.
+- Hold buffers: 2,242 against 2,781 in run 10; those on clk_rx to divided-clock paths fell from 654 to 313, since the tree now gives most of those pairs their hold margin.
 - Layout and sign-off: routed on M2 to M7 with nothing in the PLL keep-out, power on M8 and M9, fill and GDS at 136.674 x 170.910 um. Every check of the sign-off command passes, including the rx_sample budget counted from the clk_rx pin, the outline goal, LVS, DRC, equivalence and the rebuilt views.
-- Timing: setup +15.9 ps and hold +0.35 ps worst over func and shift at SS, TT and FF. The last five hold misses of the first pass (shift, up to -2.2 ps, from scan_in and mac_ann_valid) were mended by a scripted ECO that swaps the cells on those paths to RVT on the routed database.
+- Timing: setup +11.1 ps and hold +0.36 ps worst over func and shift at SS, TT and FF, in the first pass, with no ECO swap from sign-off parasitics needed.
 - Crossings: every path between clk_rx, clk_div2 and clk_div4 is timed as synchronous, with no false path, clock group or multicycle among them (doc/crossing_report.rst).
 - Hand-off: LEF and Liberty at SS and FF in views/, with arcs for every port, the clk_div4 ports against fr_clk and fe_clk; GDS, netlist, SPEF and SDC from `make views`; constraints with a reason beside every exception; integration notes.
 
 ### Open
 
-- Signed crossing targets (signoff/pending): met at SS on 100 of 116 pairs where clk_rx captures and on 13 of 596 where a divided clock captures (113 of 712; run 9: 91). Two attempts were made (run 7 and run 10). The divided clocks still start about 100 ps after the clk_rx mux, the clk_rx crossing flops are held by the clk_rx skew limit, and the early groups by their own domain's skew limit, so only the groups nearest the root can lead their clk_rx partners.
-- Hold buffers were not reduced: 2,781 against 2,728 in run 9. The tree stage's hold repair reads the early branches' long wires pessimistically, and the ECO then added 192 hold buffers on the extracted wires.
-- Hold margin in shift is +0.35 ps at FF, from scan_in to the eye monitor's flops behind their clock gate.
-- `make signoff` from a clean checkout needs two passes, since the last ECO stage reads the sign-off parasitics of the first.
+- Signed crossing targets (signoff/pending): met at SS on 371 of 596 pairs where a divided clock captures and on 110 of 116 where clk_rx captures (481 of 712). Three attempts were made (runs 7, 10 and 11). Most misses are clk_rx to clk_div4 pairs from the core reset register and the gearbox words, which would need a second delay buffer that the clk_rx skew limit does not allow.
+- Setup margin fell from +15.9 ps (run 10) to +11.1 ps, on a slicer-loop path whose clk_rx leaf changed when crossing flops were split off it (run 6: +13.1 ps).
+- Hold margin is +0.36 ps at FF, on a capture read-back shift path inside clk_div2.
+- The static drop rose to 2.50% on VSS, at the clock root, where the trunk buffers of the three trees stand beside their muxes; spreading them was not tried.
+- A clean checkout with an empty build folder was not built to the end in this run: its stages up to global routing came from the tree trials, whose digests matched.
 - The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
 - DRC ran on the windows that the command chose. The SRAM views are typical-only.
 
@@ -91,7 +93,7 @@ cover the targets that the command does not measure.
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make final` | clock tree, hold repair, routing, the ECO stages and the GDS |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner and both mode SDCs in build/views |
-| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check; run it twice from a clean checkout, since the last ECO stage reads the sign-off parasitics of the first run |
+| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check; the last ECO stage mends hold misses that the sign-off parasitics of an earlier run show, so a second run applies them if the first one fails on hold |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the views and the
@@ -121,7 +123,7 @@ the content of its inputs changes.
 ## Hand-off
 
 views/ holds the block's abstract for the chip top, generated by `make
-views` from run 10: the LEF and the Liberty views at SS and FF. Sign-off
+views` from run 11: the LEF and the Liberty views at SS and FF. Sign-off
 compares them with the rebuilt ones. GDS, netlist and SPEF are written to
 build/views and are not committed. The constraints by mode are in
 constraints/, with a reason beside every exception, and the crossing
