@@ -26,6 +26,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 9    a5e38f4     GDS, sign-off    +4.2      0         +2.3       0         0       50,286  7,106.3
 10   d03470b     GDS, sign-off    +15.9     0         +0.35      0         0       50,450  7,136.7
 11   2f0450e     GDS, sign-off    +11.1     0         +0.36      0         0       49,925  7,084.9
+12   923e643     GDS, sign-off    +15.6     0         +0.16      0         0       49,932  7,082.3
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -35,7 +36,8 @@ built in a clean clone with an empty build folder; run 9 is run 8 with the
 last ECO stage, and is release 1.0. Run 10 was built in a clean clone as
 well, with the build folder of its tree trials copied in up to global
 routing; its figures are those of the second pass. Run 11 was built the
-same way, with one pass. The DRC column of run 5 counts the markers of the
+same way, with one pass. Run 12 rebuilt run 11's flow in a fresh clone
+with an empty build folder. The DRC column of run 5 counts the markers of the
 sign-off routing check, most of them from router patches missing from its
 database. Run 3 used the flow of commit 6945f0a without the
 state-encoding, cluster-size, leaf-delay, grid, port-buffer and ECO changes.

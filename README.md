@@ -74,7 +74,7 @@ paths through the SRAMs, power and drop are estimates.
 - Setup margin fell from +15.9 ps (run 10) to +11.1 ps, on a slicer-loop path whose clk_rx leaf changed when crossing flops were split off it (run 6: +13.1 ps).
 - Hold margin is +0.36 ps at FF, on a capture read-back shift path inside clk_div2.
 - The static drop rose to 2.50% on VSS, at the clock root, where the trunk buffers of the three trees stand beside their muxes; spreading them was not tried.
-- A clean checkout with an empty build folder was not built to the end in this run: its stages up to global routing came from the tree trials, whose digests matched.
+- A rebuild from a fresh clone with an empty build folder (run 12, runs/run12_clean_rebuild.rst) does not repeat run 11's database: the placement differs slightly from detailed placement on, for a cause not isolated, and the tree stage then reads the earliest clk_rx sink 4 ps earlier. Every check of the sign-off command passed except the comparison with run 11's committed views, and 354 of 712 pairs were on target (clk_rx to clk_div4: 0 of 269). Run 11 stays the hand-off.
 - The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
 - DRC ran on the windows that the command chose. The SRAM views are typical-only.
 
