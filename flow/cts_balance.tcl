@@ -182,6 +182,10 @@ puts "cts_balance: [on_target] of [llength $::pairs] pairs on target on the regu
 # 100 ps behind the clk_rx root, so their buffers are SLVT, early branches
 # and regular trees alike. A larger buffer at the mux made the mux itself
 # slower.
+#
+# Array names come in hash order, which follows the order in which the
+# timer returned the registers, so every loop below that builds or delays
+# takes them sorted.
 set ::early_buffer BUFx12_ASAP7_75t_SL
 set ::trunk_buffer BUFx12_ASAP7_75t_SL
 
@@ -214,7 +218,7 @@ foreach clock {clk_div2 clk_div4} {
     array unset leaf_names
     array set leaves {}
     array set leaf_names {}
-    foreach name [array names captured_from] {
+    foreach name [lsort [array names captured_from]] {
         if {[info exists launching_to($name)] || [info exists port_register($name)]} continue
         if {[functional_clock [get_pins $name]] ne $clock} continue
         set iterm [odb_iterm $name]
@@ -228,8 +232,8 @@ foreach clock {clk_div2 clk_div4} {
         lappend leaf_names([$net getName]) $name
     }
 
-    # Regions, largest groups first
-    set sizes [lmap leaf [array names leaves] {list $leaf [llength $leaves($leaf)]}]
+    # Regions, largest groups first, then by leaf name
+    set sizes [lmap leaf [lsort [array names leaves]] {list $leaf [llength $leaves($leaf)]}]
     set order [lmap entry [lsort -integer -decreasing -index 1 $sizes] {lindex $entry 0}]
     set regions {}
     foreach leaf $order {
@@ -351,6 +355,7 @@ set ::crossing_delays 0
 set ::delay_step [expr {$::env(CTS_DELAY_STEP) * 1e-12}]
 
 proc delay_pins {names count} {
+    set names [lsort $names]
     for {set i 0} {$i < $count} {incr i} {
         set pins [get_pins $names]
         set index $::crossing_delays

@@ -12,6 +12,7 @@
 # its repairs. The last (ECO_ROUTE=1) routes again if either changed a cell.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] extract.tcl]
 read_db $::env(ECO_DB)
 
 set repair $::env(ECO_REPAIR)
@@ -23,7 +24,7 @@ if {$::env(CORNERS) ne $wanted} {
 # The port budgets count from the mean clock arrival of their registers,
 # which the SDC measures when it is read, so the parasitics come first.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -148,7 +149,7 @@ global_connect
 # from the GDS.
 write_db $::env(ECO_OUT)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed
 puts "eco: after $repair repair with [file tail $::env(ECO_SDC)]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

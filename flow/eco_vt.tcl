@@ -1,17 +1,15 @@
 # ============================================================================
 # eco_vt.tcl  Slower launch cells for hold misses left after routing
 # ============================================================================
-# The ECO routes the design again after its last hold repair, and the
-# sign-off extraction gives the fast corner more clock delay than the flow's
-# own, so a few hold misses of a picosecond or so can remain. Each is mended
-# by swapping the launch register of a divided clock for its RVT twin, which
-# has the same footprint and pins, so no wire changes. Where the path starts
-# at a port (scan_in and other inputs in shift), the cells between the port
-# and the endpoint are swapped instead. The misses are read
-# with the fast-corner parasitics of an earlier sign-off run of the same
-# wires (ECO_SPEF); without them nothing changes. Run through the flow's run
-# target with ECO_DB, ECO_OUT, the fast corner alone and ECO_SDC, one mode a
-# session.
+# The ECO routes the design again after its last hold repair, so a few hold
+# misses of a picosecond or so can remain. Each is mended by swapping the
+# launch register of a divided clock for its RVT twin, which has the same
+# footprint and pins, so no wire changes. Where the path starts at a port
+# (scan_in and other inputs in shift), the cells between the port and the
+# endpoint are swapped instead. The misses are read with the parasitics
+# that the extraction stage wrote from the same wires (ECO_SPEF). Run
+# through the flow's run target with ECO_DB, ECO_OUT, the fast corner alone
+# and ECO_SDC, one mode a session.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -25,12 +23,8 @@ set swapped {}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-if {$spef eq "" || ![file readable $spef]} {
-    puts "eco_vt: no sign-off parasitics at '$spef', database written unchanged"
-    write_db $::env(ECO_OUT)
-    exit 0
-}
+set spef $::env(ECO_SPEF)
+if {![file readable $spef]} { error "eco_vt: no parasitics at $spef" }
 # The port budgets count from the mean clock arrival of their registers,
 # which the SDC measures when it is read, so the parasitics come first.
 read_spef $spef

@@ -146,14 +146,14 @@ routed-picture:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final
 # ----------------------------------------------------------------------------
-.PHONY: cts hold grt route eco-func eco eco-vt-func eco-vt final views
+.PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt final views
 
 BACKEND_CORES := 12
 CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
 HOLD_INPUTS   = flow/backend.mk flow/hold.tcl
 GRT_INPUTS    = flow/backend.mk flow/route.tcl
 ROUTE_INPUTS  = flow/backend.mk
-ECO_INPUTS    = flow/backend.mk flow/eco.tcl
+ECO_INPUTS    = flow/backend.mk flow/eco.tcl flow/extract.tcl
 FINAL_INPUTS  = flow/backend.mk flow/layer_rc.tcl
 
 # The tree and setup repair see the slow corner alone, hold repair the fast
@@ -175,8 +175,8 @@ route: grt
 # The ECO repairs hold on the routed and filled database with the fast
 # corner alone, one mode a session. The func session only places its
 # repairs, and the shift session routes the design again if either changed
-# a cell (flow/eco.tcl gives the reason). It writes the database that the
-# final stage reads.
+# a cell (flow/eco.tcl gives the reason). Its database goes on to the
+# extraction and swap stages below.
 ECO_RUN = NUM_CORES=$(BACKEND_CORES) CORNERS=fast ECO_REPAIR=hold run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 eco-func: route
@@ -187,25 +187,36 @@ eco-func: route
 eco: eco-func
 	$(call run_stage,eco,$(ECO_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-func,$(ECO_RUN) ECO_ROUTE=1 \
 	    ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc RUN_LOG_NAME_STEM=5_5_eco_shift \
-	    ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
-	    ECO_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb,5_route.odb)
+	    ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_5_eco_shift.odb \
+	    ECO_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb,5_5_eco_shift.odb)
 
-# Hold misses that the sign-off parasitics of an earlier run show on the same
-# wires are mended by swapping launch registers to RVT (flow/eco_vt.tcl).
-# Each mode takes a session of its own. The first make signoff of a clean
-# checkout has no such parasitics, so the second one applies the swaps.
-ECO_VT_SPEF = $(CURDIR)/build/signoff/full/parasitics/FF.spef
-ECO_VT_RUN  = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
-    ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(ECO_VT_SPEF)
-ECO_VT_INPUTS = flow/backend.mk flow/eco_vt.tcl $(wildcard $(ECO_VT_SPEF))
+# The swap stage reads the routed wires' parasitics, which a stage of its
+# own extracts with the kit's rules (flow/extract.tcl). The flow reads
+# nothing that a sign-off run wrote, so one make signoff of a clean
+# checkout gives the final database.
+ECO_SPEF = $(FLOW_RESULTS)/5_6_extract.spef
 
-eco-vt-func: eco
-	$(call run_stage,eco-vt-func,$(ECO_VT_INPUTS) constraints/rxdsp_func.sdc,Design,eco,$(ECO_VT_RUN) \
-	    RUN_LOG_NAME_STEM=5_6_eco_vt_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc,5_route.odb)
+extract: eco
+	$(call run_stage,extract,flow/backend.mk flow/extract.tcl,Design,eco,NUM_CORES=$(BACKEND_CORES) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	    EXTRACT_DB=$(FLOW_RESULTS)/5_5_eco_shift.odb EXTRACT_SPEF=$(ECO_SPEF),5_6_extract.spef)
+
+# Hold misses left on the routed wires are mended by swapping launch
+# registers to RVT (flow/eco_vt.tcl), which changes no wire. Each mode
+# takes a session of its own, and the last one writes the database that
+# the final stage reads.
+ECO_VT_RUN    = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl ECO_SPEF=$(ECO_SPEF)
+ECO_VT_INPUTS = flow/backend.mk flow/eco_vt.tcl
+
+eco-vt-func: extract
+	$(call run_stage,eco-vt-func,$(ECO_VT_INPUTS) constraints/rxdsp_func.sdc,Design,extract,$(ECO_VT_RUN) \
+	    RUN_LOG_NAME_STEM=5_7_eco_vt_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_5_eco_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_7_eco_vt_func.odb,5_7_eco_vt_func.odb)
 
 eco-vt: eco-vt-func
 	$(call run_stage,eco-vt,$(ECO_VT_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-vt-func,$(ECO_VT_RUN) \
-	    RUN_LOG_NAME_STEM=5_7_eco_vt_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc,5_route.odb)
+	    RUN_LOG_NAME_STEM=5_8_eco_vt_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_7_eco_vt_func.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb,5_route.odb)
 
 final: eco-vt
 	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-vt,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
@@ -213,10 +224,11 @@ final: eco-vt
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The run number and commit are written into every generated view and into
-# the crossing report document. The commit is the last one that changed the
-# design or its flow before the database was written, so a database that a
-# dirty tree built must be given its RUN_COMMIT by hand.
+# The views name only their generator and database, so that two builds of
+# one commit write the same files; the run and commit go in the run record.
+# The crossing report document names both. The commit is the last one that
+# changed the design or its flow before the database was written, so a
+# database that a dirty tree built must be given its RUN_COMMIT by hand.
 VIEWS_DB    ?= $(FLOW_RESULTS)/6_final.odb
 RUN_NUMBER  ?=
 RUN_COMMIT  ?= $(shell git log -1 --format=%h --before="$$(stat -c %y $(VIEWS_DB) 2>/dev/null)" \
@@ -226,8 +238,7 @@ VIEWS_SPEF  ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_OUT   ?= build/views
 VIEWS_WORK   = $(VIEWS_OUT)/work
 VIEWS_CORES := 4
-VIEWS_STAMP  = Generated by make views from $(if $(RUN_NUMBER),run $(RUN_NUMBER),an unnumbered run) \
-    (commit $(RUN_COMMIT)), routed database $(patsubst $(CURDIR)/%,%,$(abspath $(VIEWS_DB)))
+VIEWS_STAMP  = Generated by make views from the routed database $(patsubst $(CURDIR)/%,%,$(abspath $(VIEWS_DB)))
 
 VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
@@ -252,7 +263,6 @@ write-views:
 	@for file in $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_DB:.odb=.gds) $(VIEWS_DB:.odb=.v); do \
 	    [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; \
 	done
-	@[ -n "$(RUN_COMMIT)" ] || { echo "views: no commit found"; exit 1; }
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/rxdsp_func.sdc > $(VIEWS_WORK)/rxdsp_func_views.sdc
 	@for corner in slow fast; do \

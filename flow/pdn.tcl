@@ -23,6 +23,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.70
+
+# The clock root stands in the 10 um pocket between the keep-out and the
+# first capture bank, whose halo ends the rails there. The nearest M5 strap
+# was at the keep-out's edge, 9 um from the root buffers, and those rails
+# alone took the root to 3.2% of drop in one build. Three more M5 straps at
+# half pitch over the west columns put one through the middle of the
+# pocket, beside the M7 strap there.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 8.10 -number_of_straps 3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.70
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 5.40
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 10.80 -offset 5.40

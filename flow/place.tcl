@@ -44,7 +44,10 @@ foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
     }
 }
 
-set root_cells [lsort -unique $root_cells]
+# Sorted by name, since the cells' handles sort by their addresses, and
+# those differ from one session to the next.
+set root_names [lsort -unique [lmap inst $root_cells {$inst getName}]]
+set root_cells [lmap name $root_names {$block findInst $name}]
 if {[llength $root_cells] < 7} {
     error "clock root: found [llength $root_cells] cells, expected the muxes, root buffers and dividers"
 }

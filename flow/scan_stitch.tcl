@@ -109,9 +109,10 @@ while {$total < $chain_count} {
 # ----------------------------------------------------------------------------
 set chains {}
 dict for {domain flops} $domains {
+    # Flops at one x keep the order of their names
     set by_x {}
-    foreach inst $flops { lappend by_x [list {*}[center $inst] $inst] }
-    set by_x [lsort -integer -index 0 $by_x]
+    foreach inst $flops { lappend by_x [list {*}[center $inst] $inst [$inst getName]] }
+    set by_x [lsort -integer -index 0 [lsort -index 3 $by_x]]
     set count [dict get $chains_of $domain]
     for {set i 0} {$i < $count} {incr i} {
         set first [expr {$i * [llength $by_x] / $count}]

@@ -1,0 +1,30 @@
+# ============================================================================
+# extract.tcl  Parasitics of the routed design for the ECO stages
+# ============================================================================
+# The kit's extraction rules hold no via resistance, so the cut layers take
+# the platform's values (setRC.tcl, in ohms) for the extraction alone, as
+# the sign-off extraction does. They are put back afterwards, so that a
+# database written later is unchanged. The rules have one RC corner, which
+# serves the slow and the fast corner alike.
+proc extract_routed {} {
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach {name ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "extract: no cut layer $name" }
+        lappend saved $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {layer ohms} $saved { $layer setResistance $ohms }
+}
+
+# As a stage of its own, the SPEF is written and the database is not, since
+# the extraction drops the router's patches from the copy in memory.
+if {[info exists ::env(EXTRACT_DB)]} {
+    read_db $::env(EXTRACT_DB)
+    extract_routed
+    write_spef $::env(EXTRACT_SPEF)
+    puts "extract: [file tail $::env(EXTRACT_SPEF)] written"
+}
