@@ -24,7 +24,7 @@ if {$::env(CORNERS) ne $wanted} {
 # The port budgets count from the mean clock arrival of their registers,
 # which the SDC measures when it is read, so the parasitics come first.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_routed
+extract_routed [file rootname $::env(ECO_OUT)]_before.spef
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -149,7 +149,7 @@ global_connect
 # from the GDS.
 write_db $::env(ECO_OUT)
 
-extract_routed
+extract_routed [file rootname $::env(ECO_OUT)]_after.spef
 puts "eco: after $repair repair with [file tail $::env(ECO_SDC)]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
