@@ -12,12 +12,16 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. The closing run is run 11, built
-from commit 2f0450e with the RTL of commit 64ed9c1. Every figure in this
-document is marked with the run that gave it. Runs 10 and 11 changed the
-clock tree, and run 10 the RTL, against run 9, but not the floorplan, pins
-or grid scripts, so the pin map, keep-out and strap figures read on run 9
-still describe them.
+The block is one flat ASAP7 hard macro. The hand-off is release 1.1, whose
+two release builds (runs 15 and 16) were made from commit 21df5ca (flow of
+commit c91c4c6, RTL of commit 64ed9c1) in two fresh clones and gave the
+same database, and the views committed from run 14 of the same flow. Every
+figure in this document is marked with the run that gave it. Release 1.1
+changed the clock-root order, the scan order at equal locations and the M5
+straps of the three west columns against run 11, but not the pins, the
+keep-out or the M9 straps, so the pin map, keep-out and M9 figures read on
+run 9 still describe them. The forwarded-clock latencies and port slacks of
+sections 4 and 5 were measured on run 11 and not again.
 
 2 Hand-off views
 ================
@@ -213,7 +217,8 @@ presetn         async            one pclk period    9940.7      cut
 ==============  ========  =====  =================  ==========  ==========
 
 The slack figures were measured with OpenROAD on the run 11 routed
-database and sign-off parasitics, with the functional constraints.
+database and sign-off parasitics, with the functional constraints, and
+were not measured again on the release 1.1 build.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -311,26 +316,26 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 11 (mW)
+Group                    Run 15 (mW)
 =======================  ============
-clock tree               4.5
+clock tree               4.4
 sequential               10.6
 combinational            13.0
 SRAM macros              33.0
-total, one copy          61.1
-total, eight copies      489
+total, one copy          61.0
+total, eight copies      488
 =======================  ============
 
-The static IR drop of run 11, with an ideal supply at every M9 pin, is given
+The static IR drop of run 15, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
-=====  ==================  ==========================  ======================
-Rail   Worst drop, run 11  Place                       Left of 3% for the top
-=====  ==================  ==========================  ======================
-VDD    2.35% (16.4 mV)     clock root, (33.2, 143.4)   0.65%
-VSS    2.50% (17.5 mV)     clock root, (33.4, 142.6)   0.50%
-=====  ==================  ==========================  ======================
+=====  ==================  ================================  ======================
+Rail   Worst drop, run 15  Place                             Left of 3% for the top
+=====  ==================  ================================  ======================
+VDD    1.58% (11.0 mV)     clk_rx leaf buffer, (49.8, 36.5)  1.42%
+VSS    1.38% (9.7 mV)      clk_rx leaf buffer, (49.8, 36.2)  1.62%
+=====  ==================  ================================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
 block pins must stay within the share left in the last column when the chip
@@ -356,7 +361,7 @@ its M8 mesh to the M9 straps outside the outline.
 9 Caveats
 =========
 
-The following limits apply to the run 11 views.
+The following limits apply to the release 1.1 views.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop

@@ -847,7 +847,9 @@ tree, and clk_rx drives its clock mux without a port buffer, which would add
 
 Signals use M1 to M7 and power uses M8 and M9, fed as block pins on M9. The
 grid is M1 and M2 rails, sparse M5, M6 and M7 straps, an M8 and M9 mesh, and
-a macro grid over each SRAM. The static drop limit is 3% per rail, with 3 mW
+a macro grid over each SRAM. The M5 straps are at half pitch over the three
+west columns, so that one runs through the clock root between the keep-out
+and capture bank 0, where the rails end at the bank's halo. The static drop limit is 3% per rail, with 3 mW
 for each fakeram_256x64 and 1 mW for each other memory. The six 256x64
 memories share one master, so the taps and statistics memories are counted
 at 3 mW each.

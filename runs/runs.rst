@@ -27,6 +27,10 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 10   d03470b     GDS, sign-off    +15.9     0         +0.35      0         0       50,450  7,136.7
 11   2f0450e     GDS, sign-off    +11.1     0         +0.36      0         0       49,925  7,084.9
 12   923e643     GDS, sign-off    +15.6     0         +0.16      0         0       49,932  7,082.3
+13   b0098d9     clock tree       not run   not run   not run    not run   n/a     n/a     not kept
+14   c91c4c6     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
+15   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
+16   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -37,7 +41,14 @@ last ECO stage, and is release 1.0. Run 10 was built in a clean clone as
 well, with the build folder of its tree trials copied in up to global
 routing; its figures are those of the second pass. Run 11 was built the
 same way, with one pass. Run 12 rebuilt run 11's flow in a fresh clone
-with an empty build folder. The DRC column of run 5 counts the markers of the
+with an empty build folder. Run 13 built commit b0098d9 in two fresh
+clones through the tree stage to find where two builds part, and run 14
+built the fixed flow in a fresh clone, whose views were committed. Both
+are recorded in "Runs 13 and 14: Where Two Builds Part, and the Fix".
+Runs 15 and 16 are the two release builds of release 1.1, each a fresh
+clone with an empty build folder and one ``make signoff``; they gave the
+same database as run 14 at every stage ("Release 1.1 of Chaffinch-RXDSP"). The
+DRC column of run 5 counts the markers of the
 sign-off routing check, most of them from router patches missing from its
 database. Run 3 used the flow of commit 6945f0a without the
 state-encoding, cluster-size, leaf-delay, grid, port-buffer and ECO changes.

@@ -4,16 +4,16 @@ rxdsp,bench_sustained_end_ns,19331
 rxdsp,bench_sustained_start_ns,2890
 rxdsp,bench_symbols_per_cycle,20
 rxdsp,bench_threshold_loop_cycles,5
-rxdsp,cell_area_um2,7084.95
+rxdsp,cell_area_um2,7074.99
 rxdsp,core_area_um2,23027.9
 rxdsp,die_area_um2,23359
 rxdsp,excepted_endpoints,184
 rxdsp,exceptions,19
-rxdsp,hold_slack_ns,0.000358
+rxdsp,hold_slack_ns,0.002457
 rxdsp,max_delays_ns,14.0188
 rxdsp,period_ns,0.803755
-rxdsp,power_mw,61.1299
-rxdsp,setup_slack_ns,0.011145
+rxdsp,power_mw,61.0059
+rxdsp,setup_slack_ns,0.017952
 rxdsp,synth_cells,48536
 rxdsp,timed_endpoints,27090
-rxdsp,wire_length_um,293037
+rxdsp,wire_length_um,293225

@@ -9,25 +9,40 @@ before its preamble and writes the converged values back at burst end. The
 block is one flat level, `rxdsp`, in ASAP7 with nine SRAM macros. Since there
 is no hierarchy, the flat timing of the block is the sign-off timing itself.
 
-![Routed layout, run 11](doc/img/rxdsp_routed.png)
+![Routed layout, run 15](doc/img/rxdsp_routed.png)
 
-The picture shows the routed design of run 11 (commit 2f0450e): capture
-banks along the north edge, the per-ONU and eye memories along the south
-edge, the PLL keep-out at the north-west corner and the M9 straps. Signal
-wires are on M2 to M7 only.
+The picture shows the routed design of run 15, the first release build of
+release 1.1 (commit 21df5ca): capture banks along the north edge, the
+per-ONU and eye memories along the south edge, the PLL keep-out at the
+north-west corner and the M9 straps. Signal wires are on M2 to M7 only.
 
 ## Status
 
-The design is routed to GDS at the locked outline. Run 11 was built in a clean clone with one `make signoff`: every check of the sign-off command passed except the comparison of the committed views, which were then committed from that build (923e643), and `signoff run --record` on the same build gave SIGNOFF PASS, whose figures are in runs/signoff.csv. Every own check of that `make signoff` passed (scan-shift, reset-fourstate, reset-phase, crossing-race, clock-report, crossing-report, crossing-doc, floorplan-final, liberty-ports and the failure cases). One target, the signed crossing latency targets, is still unmet after three attempts and stands in signoff/pending, so the block is not signed off as a whole. Release 1.0 (run 9) is recorded in runs/release_1_0.rst.
+Release 1.1 is the hand-off. Two fresh clones of commit 21df5ca at
+different paths, each with an empty build folder, were built with one
+`make signoff` each (runs 15 and 16). Both gave SIGNOFF PASS against the
+committed views, with every own check passing, and their databases are
+equal at every stage. The release record is "Release 1.1 of
+Chaffinch-RXDSP" in runs/, and the cause and fix of the earlier rebuild
+differences are in "Runs 13 and 14: Where Two Builds Part, and the Fix".
 
-Every figure below comes from run 11 (runs/run11_crossing_prediction.rst),
-built from commit 2f0450e (design and flow; RTL 64ed9c1) in a clean clone,
-whose stages up to global routing were taken over from the tree trials
-because their input digests matched: bench, coverage, mutants, layout,
-timing and power from its sign-off run, and the clock, crossing and
-floorplan figures from the own checks of its `make signoff`. Timing is with
-extracted parasitics and 5% OCV. The SRAM timing views are typical-only, so
-paths through the SRAMs, power and drop are estimates.
+Every check of the sign-off command passes. The block is still not signed
+off as a whole, because one target that the command does not judge, the
+signed crossing latency targets, has been missed in three attempts and
+stands open in signoff/pending. These targets are the specification's own
+design target for the crossing groups: 299 of the 712 crossing pairs have
+the capturing clock 20 to 60 ps ahead of the launching one at SS, and hold
+on the other pairs is met by hold buffers (300 of the 2,175 hold
+buffers stand on clk_rx to divided-clock paths). Release 1.0 (run 9) is recorded in
+"Release 1.0 of Chaffinch-RXDSP".
+
+Every figure below comes from run 15, built from commit 21df5ca (design and
+flow of c91c4c6, views of run 14, RTL 64ed9c1): bench, coverage, mutants,
+layout, timing and power from its sign-off run, and the clock, crossing and
+floorplan figures from the own checks of its `make signoff`. Run 16 gave
+the same database and the same figures. Timing is with extracted parasitics
+and 5% OCV. The SRAM timing views are typical-only, so paths through the
+SRAMs, power and drop are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,48 +50,47 @@ paths through the SRAMs, power and drop are estimates.
 | threshold-acquisition loop | 6 clk_rx cycles or fewer | 5 | bench run threshold |
 | announcement to presets loaded | 5 clk_div4 cycles or fewer | 3 | bench run offsets |
 | RTL lines and branches covered | 90% | 98.0% and 95.6% | sign-off coverage |
-| mutants caught | 85% and 70% (control) | 100% and 100% | sign-off mutants |
+| mutants caught | 85% and 70% (control) | 100% and 100% (30 of 30, 20 of 20) | sign-off mutants |
 | outline | 23,359 um2, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off goals |
-| placed cells | about 50,000 | 49,925 | sign-off placement |
-| setup, both modes, SS TT FF | met | +11.1 ps worst (func, SS) | sign-off slack |
-| hold, both modes, SS TT FF | met | +0.36 ps worst (func and shift, FF) | sign-off slack |
+| placed cells | about 50,000 | 49,870 | sign-off placement |
+| setup, both modes, SS TT FF | met | +18.0 ps worst (func, SS) | sign-off slack |
+| hold, both modes, SS TT FF | met | +2.46 ps worst (func and shift, FF) | sign-off slack |
 | rx_sample window from the clk_rx pin | 30 to 330 ps | met | sign-off sdc |
-| insertion delay, clk_rx | 350 ps | 326.8 ps at SS, 197.6 at FF | clock-report |
-| insertion delay, clk_div2 | 420 ps | 305.8 ps at SS, 195.2 at FF | clock-report |
-| insertion delay, clk_div4 | 420 ps | 349.4 ps at SS, 235.3 at FF | clock-report |
-| skew within each domain | 80 ps | clk_rx 60.0, clk_div2 50.0, clk_div4 65.9 ps at SS | clock-report |
-| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -54.8 to 29.6 ps at SS, -32.3 to 28.3 at FF | clock-report |
-| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -62.8 to 23.3 ps at SS, -60.3 to 31.7 at FF | clock-report |
-| signed crossing targets, capture 20 to 60 ps ahead | every pair | **481 of 712 pairs** at SS (missed) | clock-report |
-| SLVT share | 35% of cells | 4.5% of 49,925 cells | floorplan-final |
+| insertion delay, clk_rx | 350 ps | 325.1 ps at SS, 195.2 at FF | clock-report |
+| insertion delay, clk_div2 | 420 ps | 301.5 ps at SS, 191.6 at FF | clock-report |
+| insertion delay, clk_div4 | 420 ps | 335.0 ps at SS, 222.2 at FF | clock-report |
+| skew within each domain | 80 ps | clk_rx 64.5, clk_div2 52.4, clk_div4 49.9 ps at SS | clock-report |
+| crossing-flop skew, clk_rx and clk_div2 | 80 ps | -52.9 to 29.7 ps at SS, -31.2 to 27.1 at FF | clock-report |
+| crossing-flop skew, clk_rx and clk_div4 | 80 ps | -56.0 to 32.3 ps at SS, -51.8 to 33.9 at FF | clock-report |
+| signed crossing targets, capture 20 to 60 ps ahead | every pair | **299 of 712 pairs** at SS (open) | clock-report |
+| SLVT share | 35% of cells | 4.5% of 49,870 cells | floorplan-final |
 | starting utilization | 52% | 51.8% | floorplan-final |
-| static IR drop | 3% per rail | 2.50% (17.5 mV), worst rail | sign-off ir |
-| power at the workload | reported | 61.1 mW | sign-off power |
+| static IR drop | 3% per rail | 1.58% (11.0 mV, VDD), 1.42 points of margin | sign-off ir |
+| power at the workload | reported | 61.0 mW | sign-off power |
 | router markers, DRC | none | 0, 0 | sign-off routing, drc |
-| hold buffers | as few as the tree allows | 2,242 (313 on clk_rx to divided-clock paths) | hold-buffers |
+| hold buffers | as few as the tree allows | 2,175 (300 on clk_rx to divided-clock paths) | hold-buffers |
 
 ### Closed
 
-- Function: RTL, reference model and bench, 16 of 16 bench items on RTL and on the final netlist, both latency bounds and the throughput, coverage 98.0% of lines and 95.6% of branches, every mutant caught (30 of 30, 20 of 20 in control logic). The bench covers a start offset of 65,535, APB accesses colliding with traffic on every per-ONU, capture and eye memory, and threshold acquisition on a noisy preamble with both thresholds off centre and a nonzero step; the sustained workload runs with the loop enabled.
-- Crossing race: every clk_rx register that a divided clock reads changes only at edges where that clock does not rise, at reset entry and after loss of signal too, so RTL simulation and silicon capture the same value (own crossing-race: 31 crossings, none changes at a capturing rise).
+- Repeatable build: the flow sorts by name every list whose order changes the result, so two fresh clones at different paths build the same database at every stage, and the committed views name no run or commit. The cause was the clock-root placement, which sorted the cells by their handles and so by their addresses in each session.
+- One pass: the swap stage reads parasitics that the flow extracts itself with the kit's rules, equal to the sign-off extraction, so the flow reads nothing that a sign-off run wrote. The ECO stages now read their extraction back into the timer, which they did not before.
+- Static drop: three half-pitch M5 straps put one through the clock root, and the worst drop fell from 2.50% (run 11) to 1.58%, away from the root.
+- Function: RTL, reference model and bench, 16 of 16 bench items on RTL and on the final netlist, both latency bounds and the throughput, every mutant caught. The bench covers a start offset of 65,535, APB accesses colliding with traffic on every per-ONU, capture and eye memory, and threshold acquisition on a noisy preamble with both thresholds off centre and a nonzero step; the sustained workload runs with the loop enabled.
+- Crossing race: every clk_rx register that a divided clock reads changes only at edges where that clock does not rise, at reset entry and after loss of signal too (own crossing-race: 31 crossings, none changes at a capturing rise).
 - Threshold loop: each threshold moves by the sign of the level-estimate votes of the lanes on either side of it, so it is pulled to the eye centre from anywhere in the gap. Latency 5 clk_rx cycles against 6.
-- Reset: the synchronized rst_n sets the sequencer and the release steps the divider into a known state, so the four-state simulation passes on RTL and the final netlist, and both divided clocks leave every reset at the same clk_rx edge on RTL and the final netlist (doc/reset_result.rst).
-- Clock trees: the divided trees are SLVT, the divided flops that capture from clk_rx (the `fr_` registers among them) hang from early branches with fr_clk on a trunk of its own ahead of them, and the leaf delays are judged on arrivals predicted for the routed design and set per clk_rx flop. Every insertion, domain skew and crossing-flop skew limit is met at SS and FF, and the pairs on their signed target rose from 113 (run 10) to 481 of 712.
-- Hold buffers: 2,242 against 2,781 in run 10; those on clk_rx to divided-clock paths fell from 654 to 313, since the tree now gives most of those pairs their hold margin.
+- Reset: the four-state simulation passes on RTL and the final netlist, and both divided clocks leave every reset at the same clk_rx edge on RTL and the final netlist (doc/reset_result.rst).
+- Clock trees: every insertion, domain skew and crossing-flop skew limit is met at SS and FF.
 - Layout and sign-off: routed on M2 to M7 with nothing in the PLL keep-out, power on M8 and M9, fill and GDS at 136.674 x 170.910 um. Every check of the sign-off command passes, including the rx_sample budget counted from the clk_rx pin, the outline goal, LVS, DRC, equivalence and the rebuilt views.
-- Timing: setup +11.1 ps and hold +0.36 ps worst over func and shift at SS, TT and FF, in the first pass, with no ECO swap from sign-off parasitics needed.
 - Crossings: every path between clk_rx, clk_div2 and clk_div4 is timed as synchronous, with no false path, clock group or multicycle among them (doc/crossing_report.rst).
 - Hand-off: LEF and Liberty at SS and FF in views/, with arcs for every port, the clk_div4 ports against fr_clk and fe_clk; GDS, netlist, SPEF and SDC from `make views`; constraints with a reason beside every exception; integration notes.
 
 ### Open
 
-- Signed crossing targets (signoff/pending): met at SS on 371 of 596 pairs where a divided clock captures and on 110 of 116 where clk_rx captures (481 of 712). Three attempts were made (runs 7, 10 and 11). Most misses are clk_rx to clk_div4 pairs from the core reset register and the gearbox words, which would need a second delay buffer that the clk_rx skew limit does not allow.
-- Setup margin fell from +15.9 ps (run 10) to +11.1 ps, on a slicer-loop path whose clk_rx leaf changed when crossing flops were split off it (run 6: +13.1 ps).
-- Hold margin is +0.36 ps at FF, on a capture read-back shift path inside clk_div2.
-- The static drop rose to 2.50% on VSS, at the clock root, where the trunk buffers of the three trees stand beside their muxes; spreading them was not tried.
-- A rebuild from a fresh clone with an empty build folder (run 12, runs/run12_clean_rebuild.rst) does not repeat run 11's database: the placement differs slightly from detailed placement on, for a cause not isolated, and the tree stage then reads the earliest clk_rx sink 4 ps earlier. Every check of the sign-off command passed except the comparison with run 11's committed views, and 354 of 712 pairs were on target (clk_rx to clk_div4: 0 of 269). Run 11 stays the hand-off.
+- Signed crossing targets (signoff/pending): 299 of 712 pairs at SS in release 1.1, against 481 in run 11. Three attempts were made (runs 7, 10 and 11). The figure follows the root placement within a few picoseconds, and run 11's order of the root cells was one of the address-dependent orders that no rebuild repeats. Most misses are clk_rx to clk_div4 pairs (2 of 269 on target, the capture flops reading -25.4 to +32.3 ps against their launch flops where -60 to -20 is wanted). In run 11 those misses came from the core reset register and the gearbox words, which would need a second delay buffer that the clk_rx skew limit does not allow; their causes were not read again on the release build.
+- The flow's shift hold at FF reads 1.2 ps worse than sign-off's, because the flow holds the clock gates' scan enables at 0 to time through them, so the swap stage can mend a little more than sign-off needs.
 - The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
 - DRC ran on the windows that the command chose. The SRAM views are typical-only.
+- The forwarded-clock latencies, port slacks and scan-chain figures of the integration notes are from run 11 and were not measured again.
 
 ## Using the repository
 
@@ -93,11 +107,12 @@ cover the targets that the command does not measure.
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make final` | clock tree, hold repair, routing, the ECO stages and the GDS |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner and both mode SDCs in build/views |
-| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check; the last ECO stage mends hold misses that the sign-off parasitics of an earlier run show, so a second run applies them if the first one fails on hold |
+| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check, in one pass from a clean checkout |
 | `make cases` | regenerates tests/cases from the reference model |
 
-`RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the views and the
-generated documents, and `SIGNOFF_ARGS=--record` records the run in
+`RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the generated
+documents (the views name neither, so that every build of one commit
+writes the same views), and `SIGNOFF_ARGS=--record` records the run in
 runs/signoff.csv. Give them in the environment, not on the make command
 line, since command-line settings enter every stage digest.
 
@@ -118,12 +133,15 @@ The own checks run by `make signoff` are listed below.
 `make hold-buffers` and `make setup-classes` print the hold buffers by class
 and the worst setup path per class for the run records. `build/` holds every
 generated result and is not committed. Each flow stage runs again only when
-the content of its inputs changes.
+the content of its inputs changes. The thread counts are pinned in the
+makefiles (4 up to placement, 12 from the tree on), since a stage repeats
+its database exactly only at a fixed count.
 
 ## Hand-off
 
 views/ holds the block's abstract for the chip top, generated by `make
-views` from run 11: the LEF and the Liberty views at SS and FF. Sign-off
+views` from run 14 and rebuilt unchanged by both release builds of release
+1.1: the LEF and the Liberty views at SS and FF. Sign-off
 compares them with the rebuilt ones. GDS, netlist and SPEF are written to
 build/views and are not committed. The constraints by mode are in
 constraints/, with a reason beside every exception, and the crossing
