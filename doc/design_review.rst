@@ -112,3 +112,44 @@ R2-6   medium    A repeated ONU whose previous      The swap is skipped whenever
                  starts from the presets read       active values, including
                  before that burst converged.       after its burst has ended.
 =====  ========  =================================  ===============================  ==============================
+
+1.3 Release 1.2 change
+----------------------
+
+The write-back cancel of release 1.2 (section 5.7 of the Chaffinch-RXDSP
+Specification) was reviewed against the requirements, the specification and
+the patch alone, by working writes in every phase of a burst, skipped swaps,
+loss of signal, forwarding and both resets through the text and the RTL. The
+faults below held and are fixed in the patched copy. A further finding on
+the wording of two comments and one paragraph was fixed in the text and has
+no row.
+
+=====  ========  =================================  ===============================  ==============================
+Row    Severity  Failing case                       Fix                              Covered by
+=====  ========  =================================  ===============================  ==============================
+R3-1   high      One ONU whose bursts follow each   A set active cancel flag keeps   bench run apb (second and
+                 other. A write to its entry sets   the next announcement of the     third bursts of one ONU, loss
+                 the active flag, every later       active ONU from skipping the     of signal followed by a burst
+                 announcement skips the swap, so    swap, so that burst reads        of the same ONU), model
+                 the APB value never reaches a      presets (specification           check-cancel
+                 burst and every write-back of      sections 5.2 and 5.7). The
+                 that memory stays cancelled (220   other memory then starts from
+                 of 220 in a run of 2,000 edges).   its stored word. A skip per
+                                                    memory would need separate
+                                                    load strobes into adapt and
+                                                    the slicer, new clk_div4 to
+                                                    clk_div2 and clk_rx
+                                                    crossings, so it was left out
+                                                    of the ECO.
+R3-2   low       The text said that no APB write    The sentence is limited to an    bench run apb (writes swept
+                 can be taken at A, but at the A    A that reads presets, and the    about the second
+                 of a skipped swap no preset is     write at a skipped A has its     announcement)
+                 read and the write is granted.     outcome (interface section
+                                                    3.1).
+R3-3   low       Section 5.2 said that the ending   Both texts now follow section    bench run apb (read-back
+                 burst's write-back still takes     5.7.                             after cancelled write-backs)
+                 place after a skipped swap, and
+                 the interface said that a read
+                 after a write-back returns it.
+                 After a cancel both are wrong.
+=====  ========  =================================  ===============================  ==============================
