@@ -122,7 +122,10 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_burst.*cancel*"]
 reason = "the cancel flops are new sinks of an existing clk_div4 leaf net"
 
-# ECO targets, from the synthesis of the patched RTL (runs/ record of the ECO)
+# ECO targets. Synthesis of the burst controller alone gives the change as
+# 75 cells (2,373 before, 2,448 after). The bounds allow twice that many
+# cells, for repair cells of the hold and setup stages, and four rerouted
+# nets for each synthesized cell, for the router's neighbours.
 
 [[goal]]
 figure = "cells_moved"
@@ -130,11 +133,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 120
+max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 300
 
 # ----------------------------------------------------------------------------
 # Hand-off views
