@@ -31,6 +31,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 14   c91c4c6     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 15   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 16   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
+17   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -54,5 +55,12 @@ database. Run 3 used the flow of commit 6945f0a without the
 state-encoding, cluster-size, leaf-delay, grid, port-buffer and ECO changes.
 Run 4 added the first three of those, and had no ECO. Each record gives what
 its run contained.
+
+Runs 17 and 18 are the release 1.2 ECO on the routed database of release
+1.1 ("Release 1.2 of Chaffinch-RXDSP: Write-Back ECO"). Run 17 ran it in
+the working checkout on a copy of run 15's build folder, and run 18 in a
+fresh clone that first rebuilt release 1.1, equal to run 15 at every stage.
+Their global route was incremental and reports no overflow, and their DRC
+column counts the router's markers after the ECO's detailed route.
 
 The run records are in this folder, one per run.

@@ -17,3 +17,21 @@ rxdsp,setup_slack_ns,0.017952
 rxdsp,synth_cells,48536
 rxdsp,timed_endpoints,27090
 rxdsp,wire_length_um,293225
+rxdsp_eco1,bench_preset_load_cycles,3
+rxdsp_eco1,bench_sustained_end_ns,19331
+rxdsp_eco1,bench_sustained_start_ns,2890
+rxdsp_eco1,bench_symbols_per_cycle,20
+rxdsp_eco1,bench_threshold_loop_cycles,5
+rxdsp_eco1,cell_area_um2,7085.76
+rxdsp_eco1,core_area_um2,23027.9
+rxdsp_eco1,die_area_um2,23359
+rxdsp_eco1,excepted_endpoints,184
+rxdsp_eco1,exceptions,19
+rxdsp_eco1,hold_slack_ns,0.001939
+rxdsp_eco1,max_delays_ns,14.0188
+rxdsp_eco1,period_ns,0.803755
+rxdsp_eco1,power_mw,61.0095
+rxdsp_eco1,setup_slack_ns,0.017508
+rxdsp_eco1,synth_cells,48576
+rxdsp_eco1,timed_endpoints,27114
+rxdsp_eco1,wire_length_um,293869
