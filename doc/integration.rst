@@ -12,7 +12,8 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. The hand-off is release 1.1, whose
+The block is one flat ASAP7 hard macro. The hand-off is release 1.2, a
+functional ECO on release 1.1 that section 9 describes. Release 1.1's
 two release builds (runs 15 and 16) were made from commit 21df5ca (flow of
 commit c91c4c6, RTL of commit 64ed9c1) in two fresh clones and gave the
 same database, and the views committed from run 14 of the same flow. Every
@@ -358,10 +359,63 @@ computed with all 25 fed. The block fills its core with its own M8 straps at
 the same 10.8 um pitch, so the top must route no M8 over the block and join
 its M8 mesh to the M9 straps outside the outline.
 
-9 Caveats
-=========
+9 Release 1.2
+=============
 
-The following limits apply to the release 1.1 views.
+Release 1.2 is release 1.1 with one functional ECO in the burst controller
+(section 5.7 of the Chaffinch-RXDSP Specification). The views of both
+releases are listed below.
+
+=================  ==========================  ==============================
+View               Release 1.1                 Release 1.2
+=================  ==========================  ==============================
+LEF                views/rxdsp.lef             views/eco1/rxdsp.lef
+Liberty, SS        views/rxdsp_slow.lib        views/eco1/rxdsp_slow.lib
+Liberty, FF        views/rxdsp_fast.lib        views/eco1/rxdsp_fast.lib
+GDS, netlist,      ``make views``, in          ``make eco-signoff``, in
+SPEF, SDC          build/views                 build/eco1/views
+=================  ==========================  ==============================
+
+The ECO added 89 cells in free sites beside the burst controller and moved
+no cell. Pins, outline, keep-out, supply straps and every start cell's place
+are those of release 1.1, and the two LEF files differ only in their title
+line. The SDC files are unchanged. In the Liberty views most arcs moved by
+less than a picosecond. The setup arcs of mac_ann_valid and mac_ann_onu
+against fr_clk grew by 133 to 153 ps at SS (to 855.8 ps at most) and by 67
+to 76 ps at FF, because those inputs now also reach the cancel flags
+through the skip compare and the APB grant. They stay under the worst
+``mac_`` setup arc, 873.8 ps at SS and 445.5 ps at FF, which is that of
+release 1.1. A chip top built on the release 1.1 abstract needs no change
+of floorplan, power grid or pin routing, only the new views and the new GDS
+and netlist.
+Release 1.2 was measured on run 17, with worst setup +17.5 ps (func, SS)
+and worst hold +1.94 ps (FF), against +18.0 and +2.46 ps in release 1.1.
+
+Firmware sees the outcomes below change. No register, address or reset
+value changed, and the ID register reads as in release 1.1, so firmware
+cannot tell the two releases apart from the block.
+
+- An APB write to an ONU's taps or thresholds entry, taken after the
+  preset read of that ONU's burst in flight, is no longer overwritten by
+  the burst's write-back. The memory keeps the written value.
+- The next announcement of that ONU reads presets even when the ONU owns
+  the active values, so the written value reaches the next burst of the
+  ONU.
+- When the ONU's bursts follow each other, firmware should write both its
+  taps and thresholds entries to re-preset it. After a write to one memory
+  alone, the next burst reads both, and the other memory then gives its
+  stored word, which does not yet hold the end value of a burst that is
+  still running.
+- The statistics are written back as before.
+
+Section 3.1 of the Chaffinch-RXDSP Interface gives the outcome of every
+case. The release 1.2 specification and interface are the patched copies
+that ``make eco-src`` writes to build/eco1/src/doc.
+
+10 Caveats
+==========
+
+The following limits apply to the release 1.1 and release 1.2 views.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop

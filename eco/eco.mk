@@ -164,3 +164,10 @@ eco-signoff: eco-views
 	done; \
 	echo "eco-signoff: sign-off command and own checks status $$status"; \
 	exit $$status
+
+# Picture of the new cells beside the burst controller (doc/img/rxdsp_eco1.png)
+.PHONY: eco-picture
+
+eco-picture:
+	@mkdir -p $(ECO_BUILD)/picture
+	$(PYTHON_EXE) eco/eco1_picture.py $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/picture/rxdsp_eco1.png

@@ -18,7 +18,59 @@ north-west corner and the M9 straps. Signal wires are on M2 to M7 only.
 
 ## Status
 
-Release 1.1 is the hand-off. Two fresh clones of commit 21df5ca at
+Release 1.2 is the hand-off. It is release 1.1 with one functional ECO:
+an APB write to an ONU's taps or thresholds entry, taken after the preset
+read that the ONU's burst in flight came from, cancels that burst's
+write-back to the memory, so the memory keeps the firmware's value, and
+the next announcement of that ONU reads presets even when the ONU owns the
+active values. Before, such a write was overwritten at the end of the burst.
+The statistics write-back is unchanged. The change is given in section 5.7
+of the specification and section 3.1 of the interface in the patched copy
+(`make eco-src` writes it to build/eco1/src), and the record is "Release
+1.2 of Chaffinch-RXDSP: Write-Back ECO" in runs/.
+
+The release 1.1 sources, flow and views stay frozen. The ECO is a set of
+patches and scripts in eco/ that runs on the routed release 1.1 database,
+and signoff/rxdsp_eco1.toml signs it off with the same locked limits, a
+frozen table and its own targets. Its figures are given below, from run 17
+(the ECO on run 15's database, commit f537bb3), with release 1.1's beside
+them.
+
+| Figure | Release 1.1 (run 15) | Release 1.2 (run 17) |
+|---|---|---|
+| cells added by the ECO, bound | | 89, at most 150 (75 in the synthesized change) |
+| start cells moved or removed | | 0 |
+| nets rerouted, bound | | 202, at most 300 |
+| placed cells | 49,870 | 49,959 |
+| setup, worst (func, SS) | +18.0 ps | +17.5 ps |
+| hold, worst (FF) | +2.46 ps | +1.94 ps |
+| static IR drop, VDD | 1.58% | 1.58% |
+| power at the workload | 61.0 mW | 61.0 mW |
+| bench runs on RTL, coverage lines and branches | 12 of 12, 98.0% and 95.6% | 12 of 12, 98.0% and 95.8% |
+| mutants caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| signed crossing targets at SS | 299 of 712 | 300 of 712 |
+
+![ECO cells beside the burst controller, run 17](doc/img/rxdsp_eco1.png)
+
+The picture (`make eco-picture`, run 17) shows the ECO's 89 cells in red
+among the burst controller's cells in blue, in a window 12 um around the new
+cells, with the other cells in grey.
+
+The ECO's sign-off run in run 17 gave SIGNOFF PASS for rxdsp_eco1, with
+equivalence against the synthesis of the patched RTL and the frozen checks
+passing, and every own check passed on the ECO's netlist (scan shift
+through all 32 chains, four-state reset, reset phase, clock report,
+crossing report, floorplan-final). The block is still not signed off as a
+whole, for the crossing targets below.
+
+For firmware: a preset written while bursts of that ONU keep arriving now
+holds and reaches the next burst of the ONU. To re-preset an ONU whose
+bursts follow each other, write both its taps and thresholds entries,
+because a write to one alone makes the next burst read both, and the other
+one then starts from its stored word. No register or address changed, and
+the ID register reads as before.
+
+Release 1.1 was built twice. Two fresh clones of commit 21df5ca at
 different paths, each with an empty build folder, were built with one
 `make signoff` each (runs 15 and 16). Both gave SIGNOFF PASS against the
 committed views, with every own check passing, and their databases are
@@ -36,7 +88,7 @@ on the other pairs is met by hold buffers (300 of the 2,175 hold
 buffers stand on clk_rx to divided-clock paths). Release 1.0 (run 9) is recorded in
 "Release 1.0 of Chaffinch-RXDSP".
 
-Every figure below comes from run 15, built from commit 21df5ca (design and
+Every figure in the table below comes from run 15, built from commit 21df5ca (design and
 flow of c91c4c6, views of run 14, RTL 64ed9c1): bench, coverage, mutants,
 layout, timing and power from its sign-off run, and the clock, crossing and
 floorplan figures from the own checks of its `make signoff`. Run 16 gave
@@ -107,8 +159,11 @@ cover the targets that the command does not measure.
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make final` | clock tree, hold repair, routing, the ECO stages and the GDS |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner and both mode SDCs in build/views |
-| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check, in one pass from a clean checkout |
+| `make signoff` | rebuilds to GDS, then runs `signoff run` in full and every own check, then the ECO and its sign-off, in one pass from a clean checkout |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make eco-bench` | lock, design and bench checks of the ECO's patched copy |
+| `make eco-final` | the release 1.2 ECO on the routed release 1.1 database, to GDS, in build/eco1/flow |
+| `make eco-signoff` | the ECO's views in build/eco1/views, `signoff run signoff/rxdsp_eco1.toml` and the own checks on the ECO netlist |
 
 `RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the generated
 documents (the views name neither, so that every build of one commit
@@ -139,7 +194,10 @@ its database exactly only at a fixed count.
 
 ## Hand-off
 
-views/ holds the block's abstract for the chip top, generated by `make
+views/eco1/ holds the release 1.2 abstract, the LEF and the Liberty views
+at SS and FF written by `make eco-signoff` from run 17's ECO database. Its
+LEF equals release 1.1's but for the title line. views/ holds the release
+1.1 abstract, generated by `make
 views` from run 14 and rebuilt unchanged by both release builds of release
 1.1: the LEF and the Liberty views at SS and FF. Sign-off
 compares them with the rebuilt ones. GDS, netlist and SPEF are written to
@@ -156,5 +214,6 @@ report is doc/crossing_report.rst.
 - doc/reset_result.rst: the reset result on RTL and netlist (generated)
 - doc/design_review.rst: the review table
 - model/README.rst: the reference model and what it leaves out
-- runs/: the run table, a record of each run and the release record
+- runs/: the run table, a record of each run and the release records
+- eco/: the release 1.2 ECO, its patches to the specification, interface, RTL, bench and model, and its scripts
 - signoff/pending: every open item with its figure
