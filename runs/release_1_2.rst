@@ -147,19 +147,33 @@ section 3.1 of the interface, with writes swept across the edges where the
 outcome changes. With loops off, a burst's end values are the presets it
 read, and the memory words carry a marker bit that a write-back clears, so
 E(M), E(V), M and V are four different words. On the release 1.1 RTL under
-the patched bench, the apb run fails and the other eleven pass. Its first
-lines are given below.
+the patched bench, the apb run fails and the other eleven pass. The run
+stops at the bench's limit of ten errors, whose lines begin as below.
 
 ::
 
-    BENCH FAIL presets in flight, write meeting the preset read: write from -32.9 to 41.1 ns about the
-      preset read, burst read M: thresholds of ONU 163 hold 000000000173f60a (E(M), written back from
-      presets M), expected 00000000453cf60a (V, the APB value); ...
-    BENCH FAIL presets in flight, writes taken while the burst is pending: thresholds of ONU 170 hold
-      0000000001e3f60a (E(M), written back from presets M), expected 0000000045acf60a (V, the APB value); ...
-    BENCH FAIL presets in flight, second and third bursts of the ONU, writes about the second
-      announcement: ... the sweep never crossed the second announcement (0 second bursts read V, 4 skipped)
+    BENCH FAIL presets in flight, write meeting the preset read: ...
+    BENCH FAIL presets in flight, writes taken while the burst is pending: ...
+    BENCH FAIL presets in flight, writes taken while the burst is active: ...
+    BENCH FAIL presets in flight, writes taken from the end up to the write-back load: ...
+    BENCH FAIL presets in flight, second and third bursts of the ONU, writes about the second announcement: ...
+    BENCH FAIL presets in flight, second burst of the ONU with the swap skipped: ...
+    BENCH FAIL presets in flight, preset read meeting a write-back whose thresholds part is cancelled: ...
+    BENCH FAIL presets in flight, bursts ended by loss of signal, and the next burst of the ONU: ...
+    BENCH FAIL presets in flight, presetn between the write and the write-back: ...
+    BENCH FAIL presets in flight, each memory judged on its own: ...
     BENCH FAIL stopped after 10 errors
+
+Each line lists the words read back against those expected, for example
+in the pending case:
+
+::
+
+    BENCH FAIL presets in flight, writes taken while the burst is pending: thresholds of ONU 170 hold
+    0000000001e3f60a (E(M), written back from presets M), expected 0000000045acf60a (V, the APB value);
+    taps of ONU 170 hold 0000000000000240 (E(M), written back from presets M), expected
+    40000000000c0002 (V, the APB value); burst of ONU 170 read the thresholds M, expected V; burst of
+    ONU 170 read the taps M, expected V; ...
 
 With its error limit raised, the same run gives 35 failures, the other ones
 from the collision check whose release 1.1 outcome the change reverses.
