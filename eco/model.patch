@@ -1,6 +1,6 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst	2026-12-25 12:03:47.837306560 +0000
-+++ b/model/README.rst	2026-12-25 13:31:40.984239838 +0000
++++ b/model/README.rst	2026-12-25 14:47:20.950032826 +0000
 @@ -21,6 +21,13 @@
  prints each burst with its edges, presets, end values and bit errors against
  the bits sent.
@@ -49,7 +49,16 @@ diff -ruN a/model/README.rst b/model/README.rst
  
  1.3 Readings
  ------------
-@@ -108,12 +127,27 @@
+@@ -81,8 +100,6 @@
+                                                      votes in the threshold
+                                                      loop against them. W(0) is
+                                                      never adapted.
+-11  Thresholds after rst_n, before the first         0 and 0, the reset value
+-    preset load.                                     of the accumulators.
+ 4   Edge at which the loss-of-signal count           When W(0) reaches the
+     restarts.                                        count stage (4S + 8). The
+                                                      cases give every W(0) an
+@@ -108,12 +125,29 @@
  13  Write-back memory cycles.                        From W + 1, after the
                                                       preset read, statistics in
                                                       two cycles. Not visible
@@ -75,9 +84,19 @@ diff -ruN a/model/README.rst b/model/README.rst
 +                                                     which the controller
 +                                                     registers loss of signal
 +                                                     (the load edge less 3).
++17  Thresholds after rst_n, before the first         0 and 0, the reset value
++    preset load.                                     of the accumulators.
  ==  ===============================================  ===========================
  
  2 Cases
+@@ -133,6 +167,6 @@
+                     effective offset 5 and 4, ``fe_`` change at A + 3
+ loss        1100    dark tails at the bottom and middle level, loss of signal
+                     after and during the preamble
+-threshold   1040    threshold acquisition on a noisy random preamble, both
++threshold   260     threshold acquisition on a noisy random preamble, both
+                     thresholds preset 5 above the eye centres, TH_STEP 2
+ ==========  ======  ==========================================================
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py	2026-12-25 12:03:47.837387772 +0000
 +++ b/model/gen_cases.py	2026-12-25 13:30:37.171824914 +0000
