@@ -164,6 +164,7 @@ cover the targets that the command does not measure.
 | `make eco-bench` | lock, design and bench checks of the ECO's patched copy |
 | `make eco-final` | the release 1.2 ECO on the routed release 1.1 database, to GDS, in build/eco1/flow |
 | `make eco-signoff` | the ECO's views in build/eco1/views, `signoff run signoff/rxdsp_eco1.toml` and the own checks on the ECO netlist |
+| `make eco-picture` | the picture of the ECO's cells beside the burst controller |
 
 `RUN_NUMBER` and `RUN_COMMIT` in the environment stamp the generated
 documents (the views name neither, so that every build of one commit
