@@ -390,6 +390,8 @@ of floorplan, power grid or pin routing, only the new views and the new GDS
 and netlist.
 Release 1.2 was measured on run 17, with worst setup +17.5 ps (func, SS)
 and worst hold +1.94 ps (FF), against +18.0 and +2.46 ps in release 1.1.
+Run 18, the release build from a fresh clone, gave the same databases and
+views.
 
 Firmware sees the outcomes below change. No register, address or reset
 value changed, and the ID register reads as in release 1.1, so firmware

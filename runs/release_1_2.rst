@@ -29,10 +29,14 @@ Run    Build                                   What it did
 =====  ======================================  ==================================
 17     the working checkout, on a copy of run  the ECO, its views, its sign-off
        15's build folder                       run and own checks
-18     fresh clone /var/cache/rxdsp-release12  ``make final`` at fef05a2, then one
-       with an empty build folder              ``make signoff`` at the release
-                                               1.2 commit
+18     fresh clone /var/cache/rxdsp-release12  ``make final`` at fef05a2, then
+       with an empty build folder              one ``make signoff`` from f537bb3
 =====  ======================================  ==================================
+
+Run 18's clone was brought to commit 39bcbf2 while its sign-off of rxdsp
+ran, before the ECO part began. That commit adds only this record, the
+README, the integration notes, the ECO picture and the rxdsp_eco1 rows of
+runs/signoff.csv, which the ECO's record check reads.
 
 2 Patch
 =======
@@ -253,7 +257,41 @@ crossing-report      PASS    26 of 26 at SS and at FF
 floorplan-final      PASS    SLVT on 4.5% of 49,959 cells, 6,433 scan flops, 0 without scan
 ===================  ======  ===============================================================
 
-7 Open
+7 Release build
+===============
+
+Run 18 rebuilt release 1.1 in a fresh clone, and its databases equal run
+15's at every stage (6_final e71e6ec73fe919bc63d1). Its one ``make signoff``
+then built the ECO, its views and both sign-offs, and ended with status 0:
+
+::
+
+    SIGNOFF PASS rxdsp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rxdsp_eco1: 31 passed; not applicable: antenna, levels, faults
+    eco-signoff: sign-off command and own checks status 0
+    signoff: sign-off command and own checks status 0
+
+The ECO's record check compared its figures with the rows that run 17
+recorded (20 of 20), and its rebuilt check found the committed views/eco1
+equal to the ones it built. Every own check of both levels passed. The ECO
+stages of runs 17 and 18 wrote the databases below (first 20 hexadecimal
+digits of the SHA-1). The synthesized netlists differ only in their source
+path attributes, which name each build's folder.
+
+==================  ====================  ====================
+Stage               Run 17                Run 18
+==================  ====================  ====================
+7_1_eco1_patch      ce6e66e402c9bd01e7a8  ce6e66e402c9bd01e7a8
+7_2 to 7_4          ce6e66e402c9bd01e7a8  ce6e66e402c9bd01e7a8
+5_route (filled)    5ce565439b6e96242c7e  5ce565439b6e96242c7e
+6_final             5ce565439b6e96242c7e  5ce565439b6e96242c7e
+6_final.v           585c4262fad6b00b08ba  585c4262fad6b00b08ba
+==================  ====================  ====================
+
+The hold and setup stages repaired nothing, so they pass the patch's
+database on unchanged.
+
+8 Open
 ======
 
 - The signed crossing targets stay open as in release 1.1 (300 of 712

@@ -32,6 +32,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 15   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 16   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 17   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
+18   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them

@@ -33,8 +33,8 @@ The release 1.1 sources, flow and views stay frozen. The ECO is a set of
 patches and scripts in eco/ that runs on the routed release 1.1 database,
 and signoff/rxdsp_eco1.toml signs it off with the same locked limits, a
 frozen table and its own targets. Its figures are given below, from run 17
-(the ECO on run 15's database, commit f537bb3), with release 1.1's beside
-them.
+(the ECO on run 15's database, commit f537bb3), which run 18 repeated
+exactly, with release 1.1's beside them.
 
 | Figure | Release 1.1 (run 15) | Release 1.2 (run 17) |
 |---|---|---|
@@ -56,12 +56,16 @@ The picture (`make eco-picture`, run 17) shows the ECO's 89 cells in red
 among the burst controller's cells in blue, in a window 12 um around the new
 cells, with the other cells in grey.
 
-The ECO's sign-off run in run 17 gave SIGNOFF PASS for rxdsp_eco1, with
-equivalence against the synthesis of the patched RTL and the frozen checks
-passing, and every own check passed on the ECO's netlist (scan shift
-through all 32 chains, four-state reset, reset phase, clock report,
-crossing report, floorplan-final). The block is still not signed off as a
-whole, for the crossing targets below.
+The release build, run 18, rebuilt release 1.1 in a fresh clone with an
+empty build folder (equal to run 15 at every stage) and then ran one `make
+signoff` from commit f537bb3, which built the ECO and gave SIGNOFF PASS for
+both rxdsp and rxdsp_eco1, with every own check passing and make status 0.
+Its ECO databases and views equal run 17's. The ECO's sign-off includes
+equivalence against the synthesis of the patched RTL and the frozen checks,
+and its own checks ran on the ECO's netlist (scan shift through all 32
+chains, four-state reset, reset phase, clock report, crossing report,
+floorplan-final). The block is still not signed off as a whole, for the
+crossing targets below.
 
 For firmware: a preset written while bursts of that ONU keep arriving now
 holds and reaches the next burst of the ONU. To re-preset an ONU whose
