@@ -128,6 +128,7 @@ SRAMs, power and drop are estimates.
 
 ### Closed
 
+- Release 1.2 ECO: the write-back cancel is specified case by case, tested by bench cases that fail on the release 1.1 RTL and pass on the patched copy, followed by the reference model, and patched into the routed release 1.1 database with no start cell moved, 89 cells added and 202 nets rerouted. rxdsp_eco1 gives SIGNOFF PASS with equivalence to the patched synthesis and the frozen checks, and rxdsp still gives SIGNOFF PASS (run 18).
 - Repeatable build: the flow sorts by name every list whose order changes the result, so two fresh clones at different paths build the same database at every stage, and the committed views name no run or commit. The cause was the clock-root placement, which sorted the cells by their handles and so by their addresses in each session.
 - One pass: the swap stage reads parasitics that the flow extracts itself with the kit's rules, equal to the sign-off extraction, so the flow reads nothing that a sign-off run wrote. The ECO stages now read their extraction back into the timer, which they did not before.
 - Static drop: three half-pitch M5 straps put one through the clock root, and the worst drop fell from 2.50% (run 11) to 1.58%, away from the root.
@@ -142,6 +143,7 @@ SRAMs, power and drop are estimates.
 
 ### Open
 
+- Release 1.2: after a write to one memory alone of an ONU that owns the active values, the next burst reloads both memories and the other one restarts from its stored word; a skip per memory would need new control crossings into adapt and the slicer and is not in the ECO. The bench cannot see the clk_div4 edge at which an APB write is taken, so the edge cases rest on sweeps about 1.6 to 4 ns apart. One hand-made mutant of the cancel logic that no run catches is argued to change no output and is listed in the release 1.2 record. The ID register does not tell release 1.2 from 1.1.
 - Signed crossing targets (signoff/pending): 299 of 712 pairs at SS in release 1.1, against 481 in run 11. Three attempts were made (runs 7, 10 and 11). The figure follows the root placement within a few picoseconds, and run 11's order of the root cells was one of the address-dependent orders that no rebuild repeats. Most misses are clk_rx to clk_div4 pairs (2 of 269 on target, the capture flops reading -25.4 to +32.3 ps against their launch flops where -60 to -20 is wanted). In run 11 those misses came from the core reset register and the gearbox words, which would need a second delay buffer that the clk_rx skew limit does not allow; their causes were not read again on the release build.
 - The flow's shift hold at FF reads 1.2 ps worse than sign-off's, because the flow holds the clock gates' scan enables at 0 to time through them, so the swap stage can mend a little more than sign-off needs.
 - The minimum rst_n at power-up is 4 pclk cycles; a 3-cycle rst_n from an unknown power-up state leaves the sequencer deciding on APB state that is not yet set (section 3.4 of the specification).
