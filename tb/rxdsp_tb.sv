@@ -2282,6 +2282,9 @@ module rxdsp_tb;
     // STATUS bits set by traffic
     status_sequence();
 
+    // APB writes to presets in flight
+    presets_in_flight();
+
     // Accesses that meet the burst controller's own
     memory_collisions();
 
@@ -2315,6 +2318,12 @@ module rxdsp_tb;
   // ports, so an access whose transfer spans the event may show either
   // stated outcome. An access wholly before or after the event must show its
   // own, and over each sweep the outcome may change only once.
+  //
+  // A write to a taps or thresholds entry that meets the ending burst's
+  // write-back leaves the APB value on either side, because a write taken
+  // after the preset read cancels the write-back. A read across the
+  // write-back needs a word that the write-back changes, so the burst's
+  // presets then carry an unused bit, which the write-back clears.
 
   localparam int MEET_KINDS            = 12;
   localparam int MEET_SAMPLES          = 64;
@@ -2348,6 +2357,8 @@ module rxdsp_tb;
   logic [31:0] loaded_thresholds [256];
   logic [63:0] loaded_taps       [256];
   logic [63:0] known_stats       [256];
+  logic [31:0] writeback_thresholds [256];
+  logic [63:0] writeback_taps       [256];
   int          meet_count    [MEET_KINDS];
   int          meet_spanning [MEET_KINDS];
   int          meet_seen     [MEET_KINDS][2];
@@ -2360,6 +2371,13 @@ module rxdsp_tb;
 
   function automatic bit meet_single(input int kind);
     return kind == MEET_PRESET_READ || kind == MEET_PRESET_READ_TAPS || kind == MEET_OTHER_ENTRY;
+  endfunction
+
+  // Outcome on both sides of the event, or -1
+  function automatic int meet_fixed_outcome(input int kind);
+    if (meet_single(kind)) return 0;
+    if (kind == MEET_BACK_THRESHOLDS || kind == MEET_BACK_TAPS) return 1;
+    return -1;
   endfunction
 
   function automatic logic [63:0] statistics_after(input logic [63:0] previous, input int groups);
@@ -2423,6 +2441,13 @@ module rxdsp_tb;
       if (outcome != 0) fail($sformatf("%s: %s", meet_name[kind], detail));
       return;
     end
+    if (meet_fixed_outcome(kind) >= 0) begin
+      if (outcome != meet_fixed_outcome(kind)) begin
+        fail($sformatf("%s: access from %0.1f to %0.1f ns about the event shows the %s outcome (%s)", meet_name[kind],
+                       start_ns - event_ns, end_ns - event_ns, (outcome == 0) ? "earlier" : "later", detail));
+      end
+      return;
+    end
     if (end_ns < before_ns && outcome != 0) begin
       fail($sformatf("%s: access done at %0.1f ns, before the event at %0.1f ns, shows the later outcome (%s)",
                      meet_name[kind], end_ns, event_ns, detail));
@@ -2432,7 +2457,7 @@ module rxdsp_tb;
     end
   endtask
 
-  task automatic meet_step(input int kind, input real delta, input int index);
+  task automatic meet_step(input int kind, input real delta, input int index, input int next_kind);
     int          onu;
     int          ending;
     int          transfer;
@@ -2453,6 +2478,8 @@ module rxdsp_tb;
     logic [63:0] wide;
     logic [63:0] wide_value;
     logic [63:0] expected;
+    logic [31:0] marked_thresholds;
+    logic [63:0] marked_taps;
     logic [83:0] frame;
     logic [79:0] bits;
     string       detail;
@@ -2466,13 +2493,15 @@ module rxdsp_tb;
     wait_rise(meet_start + 4);
 
     // New burst's presets in memory
-    if (memory_thresholds[onu] !== thresholds_entry(onu)) begin
-      apb_write(THRESHOLDS_BASE + 16'(4 * onu), thresholds_entry(onu));
-      memory_thresholds[onu] = thresholds_entry(onu);
+    marked_thresholds = thresholds_entry(onu) | ((next_kind == MEET_BACK_READ) ? 32'h8000_0000 : 32'h0);
+    marked_taps       = taps_entry(onu) | ((next_kind == MEET_BACK_READ_TAPS) ? 64'h8000_0000_0000_0000 : 64'h0);
+    if (memory_thresholds[onu] !== marked_thresholds) begin
+      apb_write(THRESHOLDS_BASE + 16'(4 * onu), marked_thresholds);
+      memory_thresholds[onu] = marked_thresholds;
     end
-    if (memory_taps[onu] !== taps_entry(onu)) begin
-      write64(TAPS_BASE + 16'(8 * onu), taps_entry(onu));
-      memory_taps[onu] = taps_entry(onu);
+    if (memory_taps[onu] !== marked_taps) begin
+      write64(TAPS_BASE + 16'(8 * onu), marked_taps);
+      memory_taps[onu] = marked_taps;
     end
 
     // Values that the access brings
@@ -2491,23 +2520,29 @@ module rxdsp_tb;
       MEET_PRESET_READ_TAPS: address = TAPS_BASE + 16'(8 * onu);
       MEET_BACK_THRESHOLDS: begin
         address = THRESHOLDS_BASE + 16'(4 * ending);
-        do value = random_thresholds(); while (value == loaded_thresholds[ending]);
+        do value = random_thresholds(); while (value == writeback_thresholds[ending]);
       end
       MEET_BACK_TAPS: begin
         address = TAPS_BASE + 16'(8 * ending) + 16'd4;
-        do wide_value = random_taps(); while (wide_value == loaded_taps[ending]);
+        do wide_value = random_taps(); while (wide_value == writeback_taps[ending]);
         value = wide_value[63:32];
         apb_write(TAPS_BASE + 16'(8 * ending), wide_value[31:0]);
       end
       MEET_BACK_READ: begin
         address = THRESHOLDS_BASE + 16'(4 * ending);
-        do value = random_thresholds(); while (value == loaded_thresholds[ending]);
-        apb_write(address, value);
+        value   = memory_thresholds[ending];
+        if (value === writeback_thresholds[ending]) begin
+          fail($sformatf("collision step %0d: thresholds of ONU %0d hold the word that the write-back brings", index,
+                         ending));
+        end
       end
       MEET_BACK_READ_TAPS: begin
-        address = TAPS_BASE + 16'(8 * ending);
-        do wide_value = random_taps(); while (wide_value == loaded_taps[ending]);
-        write64(address, wide_value);
+        address    = TAPS_BASE + 16'(8 * ending);
+        wide_value = memory_taps[ending];
+        if (wide_value === writeback_taps[ending]) begin
+          fail($sformatf("collision step %0d: taps of ONU %0d hold the word that the write-back brings", index,
+                         ending));
+        end
       end
       MEET_STATS_CLEAR, MEET_STATS_WRITE: begin
         address    = STATS_BASE + 16'(8 * ending) + 16'd4;
@@ -2573,6 +2608,8 @@ module rxdsp_tb;
     bits = seen_fr[(start + 3) % HISTORY][79:0];
     loaded_taps[onu] = taps_entry(onu);
     if (kind == MEET_PRESET_TAPS && bits === '1) loaded_taps[onu] = other_taps();
+    writeback_thresholds[onu] = loaded_thresholds[onu];
+    writeback_taps[onu]       = loaded_taps[onu];
     for (int q = 0; q < 5; q++) begin
       frame = seen_fr[(start + 3 + q) % HISTORY];
       bits  = (loaded_thresholds[onu] === thresholds_entry(onu) && loaded_taps[onu] === taps_entry(onu)) ? '0 : '1;
@@ -2592,12 +2629,14 @@ module rxdsp_tb;
       MEET_PRESET_THRESHOLDS: begin
         outcome = (loaded_thresholds[onu] === value) ? 0 : (loaded_thresholds[onu] === thresholds_entry(onu)) ? 1 : -1;
         detail  = $sformatf("loaded thresholds %h", loaded_thresholds[onu]);
-        memory_thresholds[onu] = value;
+        memory_thresholds[onu]    = value;
+        writeback_thresholds[onu] = value;
       end
       MEET_PRESET_TAPS: begin
         outcome = (loaded_taps[onu] === wide_value) ? 0 : 1;
         detail  = $sformatf("loaded taps %h", loaded_taps[onu]);
-        memory_taps[onu] = wide_value;
+        memory_taps[onu]    = wide_value;
+        writeback_taps[onu] = wide_value;
       end
       MEET_PRESET_READ: begin
         outcome = (data === thresholds_entry(onu)) ? 0 : 1;
@@ -2609,23 +2648,23 @@ module rxdsp_tb;
       end
       MEET_BACK_THRESHOLDS: begin
         apb_read(address, data);
-        outcome = (data === loaded_thresholds[ending]) ? 0 : (data === value) ? 1 : -1;
-        detail  = $sformatf("memory %h, written back %h, APB %h", data, loaded_thresholds[ending], value);
+        outcome = (data === writeback_thresholds[ending]) ? 0 : (data === value) ? 1 : -1;
+        detail  = $sformatf("memory %h, written back %h, APB %h", data, writeback_thresholds[ending], value);
         memory_thresholds[ending] = data;
       end
       MEET_BACK_TAPS: begin
         read64(TAPS_BASE + 16'(8 * ending), wide);
-        outcome = (wide === loaded_taps[ending]) ? 0 : (wide === wide_value) ? 1 : -1;
-        detail  = $sformatf("memory %h, written back %h, APB %h", wide, loaded_taps[ending], wide_value);
+        outcome = (wide === writeback_taps[ending]) ? 0 : (wide === wide_value) ? 1 : -1;
+        detail  = $sformatf("memory %h, written back %h, APB %h", wide, writeback_taps[ending], wide_value);
         memory_taps[ending] = wide;
       end
       MEET_BACK_READ: begin
-        outcome = (data === value) ? 0 : (data === loaded_thresholds[ending]) ? 1 : -1;
-        detail  = $sformatf("read %h, before %h, written back %h", data, value, loaded_thresholds[ending]);
+        outcome = (data === value) ? 0 : (data === writeback_thresholds[ending]) ? 1 : -1;
+        detail  = $sformatf("read %h, before %h, written back %h", data, value, writeback_thresholds[ending]);
       end
       MEET_BACK_READ_TAPS: begin
-        outcome = ({high, data} === wide_value) ? 0 : ({high, data} === loaded_taps[ending]) ? 1 : -1;
-        detail  = $sformatf("read %h, before %h, written back %h", {high, data}, wide_value, loaded_taps[ending]);
+        outcome = ({high, data} === wide_value) ? 0 : ({high, data} === writeback_taps[ending]) ? 1 : -1;
+        detail  = $sformatf("read %h, before %h, written back %h", {high, data}, wide_value, writeback_taps[ending]);
       end
       MEET_STATS_CLEAR, MEET_STATS_WRITE: begin
         read64(STATS_BASE + 16'(8 * ending), wide);
@@ -2647,21 +2686,23 @@ module rxdsp_tb;
     endcase
     meet_record(kind, start_ns, end_ns, event_ns, before_ns, after_ns, outcome, detail);
 
-    // Write-back of the ending burst where no access met it
+    // Ending burst's write-back
     if (ending >= 0) begin
       if (kind != MEET_BACK_THRESHOLDS) begin
-        apb_expect(THRESHOLDS_BASE + 16'(4 * ending), loaded_thresholds[ending], '1,
-                   $sformatf("collision step %0d: thresholds of ONU %0d written back", index, ending));
-        memory_thresholds[ending] = loaded_thresholds[ending];
+        apb_expect(THRESHOLDS_BASE + 16'(4 * ending), writeback_thresholds[ending], '1,
+                   $sformatf("collision step %0d: thresholds of ONU %0d after its write-back", index, ending));
+        memory_thresholds[ending] = writeback_thresholds[ending];
       end
-      if (kind == MEET_BACK_READ_TAPS || loaded_taps[ending] !== taps_entry(ending)) begin
+      if (kind == MEET_BACK_READ_TAPS
+          || (kind != MEET_BACK_TAPS && (writeback_taps[ending] !== memory_taps[ending]
+                                         || writeback_taps[ending] !== loaded_taps[ending]))) begin
         read64(TAPS_BASE + 16'(8 * ending), wide);
-        if (wide !== loaded_taps[ending]) begin
-          fail($sformatf("collision step %0d: taps of ONU %0d written back as %h, expected %h", index, ending, wide,
-                         loaded_taps[ending]));
+        if (wide !== writeback_taps[ending]) begin
+          fail($sformatf("collision step %0d: taps of ONU %0d hold %h after its write-back, expected %h", index,
+                         ending, wide, writeback_taps[ending]));
         end
       end
-      if (kind != MEET_BACK_TAPS) memory_taps[ending] = loaded_taps[ending];
+      if (kind != MEET_BACK_TAPS) memory_taps[ending] = writeback_taps[ending];
       if (kind == MEET_STATS_READ) begin
         read64(STATS_BASE + 16'(8 * ending), wide);
         if (wide !== statistics_after(known_stats[ending], groups)) begin
@@ -2684,6 +2725,9 @@ module rxdsp_tb;
     real deltas [16] = '{-60.0, -45.0, -38.0, -36.0, -34.0, -32.0, -30.0, -28.0, -26.0, -24.0, -22.0, -20.0,
                          -18.0, -16.0, -14.0, 10.0};
     int  index;
+    int  step_count;
+    int  step_kind  [256];
+    real step_delta [256];
     real low;
     real high;
     bit  changed;
@@ -2709,14 +2753,23 @@ module rxdsp_tb;
     meet_active   = -1;
     meet_start    = fr_done;
 
-    // Sweeps of the access against each event
-    index = 0;
-    meet_step(MEET_PRESET_READ, -20.0, index++);
+    // Sweeps of the access against each event. The steps are listed first,
+    // because a step marks its burst's presets when the next step reads
+    // across that burst's write-back.
+    step_count = 0;
+    step_kind[step_count]  = MEET_PRESET_READ;
+    step_delta[step_count] = -20.0;
+    step_count++;
     foreach (deltas[d]) begin
       foreach (kinds[i]) begin
         if (meet_single(kinds[i]) && d % 4 != 1) continue;
-        meet_step(kinds[i], deltas[d], index++);
+        step_kind[step_count]  = kinds[i];
+        step_delta[step_count] = deltas[d];
+        step_count++;
       end
+    end
+    for (index = 0; index < step_count; index++) begin
+      meet_step(step_kind[index], step_delta[index], index, (index + 1 < step_count) ? step_kind[index + 1] : -1);
     end
 
     // Dark input ends the last burst
@@ -2742,10 +2795,938 @@ module rxdsp_tb;
       $display("collision %s: %0d accesses from %0.1f to %0.1f ns about the event, %0d spanning it, outcomes %0d earlier %0d later",
                meet_name[k], meet_count[k], low, high, meet_spanning[k], meet_seen[k][0], meet_seen[k][1]);
       if (changed) fail($sformatf("%s: an earlier access shows the later outcome than a later access", meet_name[k]));
-      if (!meet_single(k) && (meet_seen[k][0] == 0 || meet_seen[k][1] == 0)) begin
+      if (meet_fixed_outcome(k) < 0 && (meet_seen[k][0] == 0 || meet_seen[k][1] == 0)) begin
         fail($sformatf("%s: the sweep never crossed the event", meet_name[k]));
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB writes to presets in flight
+  // --------------------------------------------------------------------------
+
+  // The loops are off, so a burst's end values E are the presets that it
+  // read. The start word M sets bit 31 of the thresholds word and bit 63 of
+  // the taps word, and the APB value V sets bits 30 and 62 instead. The
+  // write-back writes these unused bits as 0, so a read tells M, V, E(M) and
+  // E(V) apart.
+  //
+  // The edge that takes a write cannot be seen from the ports. A case either
+  // places the transfer wholly inside the span that it tests, or sweeps it
+  // across an edge and accepts either outcome while the transfer spans it.
+
+  // Filler ONU and thresholds bits in use
+  localparam int          FLIGHT_FILLER          = 190;
+  localparam logic [31:0] FLIGHT_THRESHOLDS_USED = 32'h07FF_FFFF;
+
+  int    flight_onu        = 160;
+  int    flight_last_start = 0;
+  int    flight_burst_id   = 0;
+  int    flight_filler_id  = 0;
+  string flight_misses     = "";
+
+  // Words M and V
+  function automatic logic [31:0] flight_thresholds(input int onu, input bit apb);
+    logic [31:0] word;
+    word = {5'b0, 7'(apb ? 80 + onu % 40 : 20 + onu % 40), 4'(apb ? 12 : 3), 8'(-10), 8'(10)};
+    word[apb ? 30 : 31] = 1'b1;
+    return word;
+  endfunction
+
+  // The taps of M decide every symbol of the constant input as upper (z = 20)
+  // and those of V as middle (z of 1 or 2), so the framer shows which taps a
+  // burst ran on.
+  function automatic logic [63:0] flight_taps(input int onu, input bit apb);
+    logic [63:0] word;
+    word = '0;
+    if (apb) begin
+      word[8:0]      = 9'(onu % 4);
+      word[9*2 +: 9] = 9'd3;
+      word[62]       = 1'b1;
+    end else begin
+      word[8:0]      = 9'd64;
+      word[9 +: 9]   = 9'(onu % 3 - 1);
+      word[63]       = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // Words after a write-back
+  function automatic logic [31:0] flight_thresholds_end(input logic [31:0] word);
+    return word & FLIGHT_THRESHOLDS_USED;
+  endfunction
+
+  function automatic logic [63:0] flight_taps_end(input logic [63:0] word);
+    return word & ((64'h1 << (9 * taps_count)) - 1);
+  endfunction
+
+  // Failure text
+  function automatic string flight_word_name(input int onu, input bit taps, input logic [63:0] word);
+    logic [63:0] start_word;
+    logic [63:0] apb_word;
+    start_word = taps ? flight_taps(onu, 1'b0) : 64'(flight_thresholds(onu, 1'b0));
+    apb_word   = taps ? flight_taps(onu, 1'b1) : 64'(flight_thresholds(onu, 1'b1));
+    if (word === start_word) return "M, the word before the APB write";
+    if (word === apb_word) return "V, the APB value";
+    if (word === (taps ? flight_taps_end(start_word) : 64'(flight_thresholds_end(start_word[31:0])))) begin
+      return "E(M), written back from presets M";
+    end
+    if (word === (taps ? flight_taps_end(apb_word) : 64'(flight_thresholds_end(apb_word[31:0])))) begin
+      return "E(V), written back from presets V";
+    end
+    return "none of M, V, E(M) and E(V)";
+  endfunction
+
+  function automatic string flight_memory_name(input bit taps);
+    return taps ? "taps" : "thresholds";
+  endfunction
+
+  function automatic void flight_miss(input string text);
+    flight_misses = (flight_misses == "") ? text : {flight_misses, "; ", text};
+  endfunction
+
+  task automatic flight_close(input string name);
+    if (flight_misses != "") begin
+      fail($sformatf("presets in flight, %s: %s", name, flight_misses));
+    end else begin
+      $display("presets in flight, %s: as stated", name);
+    end
+    flight_misses = "";
+  endtask
+
+  // Case setup
+  function automatic int flight_next_onu();
+    if (flight_onu == FLIGHT_FILLER) flight_onu++;
+    return flight_onu++;
+  endfunction
+
+  task automatic flight_prepare(input int onu);
+    write64(TAPS_BASE + 16'(8 * onu), flight_taps(onu, 1'b0));
+    apb_write(THRESHOLDS_BASE + 16'(4 * onu), flight_thresholds(onu, 1'b0));
+  endtask
+
+  // Burst transferred lead rises from now or later, and with filler set a
+  // filler burst that starts length cycles after it
+  task automatic flight_burst(input int onu, input int lead, input int offset, input int length, input bit filler,
+                              output int transfer, output int start);
+    transfer = fr_done + lead;
+    if (transfer < flight_last_start + 4) transfer = flight_last_start + 4;
+    start = transfer + offset;
+    flight_burst_id = ann_posted;
+    post_announcement(onu, offset, transfer);
+    flight_last_start = start;
+    if (filler) begin
+      flight_filler_id = ann_posted;
+      post_announcement(FLIGHT_FILLER, length - 4, start + 4);
+      flight_last_start = start + length;
+    end
+  endtask
+
+  // Transfer rise, lead rises from now or later, that lets an APB transfer
+  // start target ns after rise transfer + span. pclk is 10 ns and the rises
+  // 3.2 ns apart, so ten rises give ten phases and the best is within half a
+  // nanosecond. at_ns falls just before the pclk edge that starts the
+  // transfer.
+  task automatic flight_place(input int lead, input int span, input real target, output int transfer,
+                              output real at_ns);
+    int  first;
+    real wanted;
+    real edge_ns;
+    real error;
+    real best;
+    first = fr_done + lead;
+    if (first < flight_last_start + 4) first = flight_last_start + 4;
+    best = 1.0e9;
+    transfer = first;
+    at_ns = 0.0;
+    for (int k = first; k < first + 10; k++) begin
+      wanted  = rise_ns(k + span) + target - APB_DRIVE;
+      edge_ns = PCLK_PHASE + PCLK_PERIOD * $floor((wanted - PCLK_PHASE) / PCLK_PERIOD + 0.5);
+      error   = edge_ns - wanted;
+      if (error < 0.0) error = -error;
+      if (error < best) begin
+        best     = error;
+        transfer = k;
+        at_ns    = edge_ns - 2.0;
+      end
+    end
+  endtask
+
+  // Presets read by a burst
+  task automatic flight_transferred(input int id, input int transfer, input string what);
+    while (ann_transferred <= id) @(fr_sampled);
+    if (queue_transfer[id] != transfer) begin
+      flight_miss($sformatf("%s transferred at rise %0d, expected %0d", what, queue_transfer[id], transfer));
+    end
+  endtask
+
+  // Gives 1 for V, 0 for M and -1 for neither, from the fe_ codes for the
+  // thresholds and from the first framer group for the taps.
+  task automatic flight_presets_used(input int onu, input int transfer, input int start, output int thresholds,
+                                     output int taps);
+    logic [10:0] codes;
+    logic [31:0] start_word;
+    logic [31:0] apb_word;
+    logic [83:0] frame;
+    flight_transferred(flight_burst_id, transfer, $sformatf("burst of ONU %0d", onu));
+    wait_rise(start + 3);
+
+    codes = seen_fe[(start - 2) % HISTORY][10:0];
+    for (int k = start - 1; k <= start + 2; k++) begin
+      if (seen_fe[k % HISTORY][10:0] !== codes) begin
+        flight_miss($sformatf("fe_ codes of ONU %0d change from %h to %h at start + %0d", onu, codes,
+                              seen_fe[k % HISTORY][10:0], k - start));
+      end
+    end
+    start_word = flight_thresholds(onu, 1'b0);
+    apb_word   = flight_thresholds(onu, 1'b1);
+    thresholds = (codes === apb_word[26:16]) ? 1 : (codes === start_word[26:16]) ? 0 : -1;
+
+    frame = seen_fr[(start + 3) % HISTORY];
+    taps = (frame === {4'b0011, {80{1'b1}}}) ? 1 : (frame === {4'b0011, 80'b0}) ? 0 : -1;
+
+    if (thresholds < 0) flight_miss($sformatf("burst of ONU %0d shows fe_ codes %h, neither M nor V", onu, codes));
+    if (taps < 0) begin
+      flight_miss($sformatf("first group of ONU %0d is %s, from neither M nor V", onu, framer_text(frame)));
+    end
+  endtask
+
+  task automatic flight_expect_presets(input int onu, input int transfer, input int start, input int thresholds,
+                                       input int taps);
+    int used_thresholds;
+    int used_taps;
+    flight_presets_used(onu, transfer, start, used_thresholds, used_taps);
+    if (used_thresholds >= 0 && used_thresholds != thresholds) begin
+      flight_miss($sformatf("burst of ONU %0d read the thresholds %s, expected %s", onu, used_thresholds ? "V" : "M",
+                            thresholds ? "V" : "M"));
+    end
+    if (used_taps >= 0 && used_taps != taps) begin
+      flight_miss($sformatf("burst of ONU %0d read the taps %s, expected %s", onu, used_taps ? "V" : "M",
+                            taps ? "V" : "M"));
+    end
+  endtask
+
+  // APB writes of V
+  task automatic flight_low_half(input int onu);
+    logic [63:0] value;
+    value = flight_taps(onu, 1'b1);
+    apb_write(TAPS_BASE + 16'(8 * onu), value[31:0]);
+  endtask
+
+  // A taps write is the high half, after flight_low_half, because that is
+  // the access that is taken.
+  task automatic flight_write(input int onu, input bit taps, input real at_ns, output real start_ns,
+                              output real end_ns);
+    logic [31:0] unused;
+    logic [63:0] value;
+    if (taps) begin
+      value = flight_taps(onu, 1'b1);
+      meet_access(1'b1, TAPS_BASE + 16'(8 * onu) + 16'd4, value[63:32], at_ns, unused);
+    end else begin
+      meet_access(1'b1, THRESHOLDS_BASE + 16'(4 * onu), flight_thresholds(onu, 1'b1), at_ns, unused);
+    end
+    start_ns = transfer_start_ns;
+    end_ns   = transfer_end_ns;
+  endtask
+
+  // Transfer between rises first and last
+  task automatic flight_inside(input real start_ns, input real end_ns, input int first, input int last,
+                               input string what);
+    if (start_ns <= rise_ns(first) || end_ns >= rise_ns(last)) begin
+      flight_miss($sformatf("%s: transfer from %0.1f to %0.1f ns is not inside rises %0d to %0d (%0.1f to %0.1f ns)",
+                            what, start_ns, end_ns, first, last, rise_ns(first), rise_ns(last)));
+    end
+  endtask
+
+  // Memory words
+  task automatic flight_expect_word(input int onu, input bit taps, input logic [63:0] expected, input string when);
+    logic [63:0] word;
+    logic [31:0] data;
+    if (taps) begin
+      read64(TAPS_BASE + 16'(8 * onu), word);
+    end else begin
+      apb_read(THRESHOLDS_BASE + 16'(4 * onu), data);
+      word = 64'(data);
+    end
+    if (word !== expected) begin
+      flight_miss($sformatf("%s%s of ONU %0d hold %h (%s), expected %h (%s)", when, flight_memory_name(taps), onu,
+                            word, flight_word_name(onu, taps, word), expected,
+                            flight_word_name(onu, taps, expected)));
+    end
+  endtask
+
+  task automatic flight_expect_words(input int onu, input logic [31:0] thresholds, input logic [63:0] taps,
+                                     input string when);
+    flight_expect_word(onu, 1'b0, 64'(thresholds), when);
+    flight_expect_word(onu, 1'b1, taps, when);
+  endtask
+
+  // Filler start and write-back
+  task automatic flight_wait_write_back(input int start, input int length);
+    flight_transferred(flight_filler_id, start + 4, "filler burst");
+    wait_rise(start + length + 8);
+  endtask
+
+  // Write taken before the preset read
+  task automatic flight_before_read();
+    int  onu;
+    int  transfer;
+    int  start;
+    real start_ns;
+    real end_ns;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_write(onu, 1'b0, $realtime, start_ns, end_ns);
+    flight_low_half(onu);
+    flight_write(onu, 1'b1, $realtime, start_ns, end_ns);
+
+    flight_burst(onu, 4, 8, 24, 1'b1, transfer, start);
+    flight_expect_presets(onu, transfer, start, 1, 1);
+    flight_wait_write_back(start, 24);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                        flight_taps_end(flight_taps(onu, 1'b1)), "");
+    flight_close("write taken before the preset read");
+  endtask
+
+  // Writes swept across the preset read
+  task automatic flight_meeting_read();
+    real targets [2][5] = '{'{-38.0, -35.5, -33.0, -30.5, -28.0}, '{-37.0, -34.0, -31.0, -28.0, 0.0}};
+    int  counts [2] = '{5, 4};
+    int  onu;
+    int  transfer;
+    int  start;
+    real at_ns;
+    string read_name;
+    int  used [2];
+    int  seen [2][2];
+    real start_ns;
+    real end_ns;
+    real event_ns;
+    logic [31:0] unused;
+    logic [63:0] apb_value;
+    for (int taps = 0; taps < 2; taps++) begin
+      seen[taps][0] = 0;
+      seen[taps][1] = 0;
+      for (int d = 0; d < counts[taps]; d++) begin
+        onu = flight_next_onu();
+        flight_prepare(onu);
+        apb_value = taps ? flight_taps(onu, 1'b1) : 64'(flight_thresholds(onu, 1'b1));
+        if (taps) apb_write(TAPS_BASE + 16'(8 * onu), apb_value[31:0]);
+
+        // Write about rise A + 1
+        flight_place(24, 1, targets[taps][d], transfer, at_ns);
+        flight_burst(onu, transfer - fr_done, 8, 16, 1'b1, transfer, start);
+        event_ns = rise_ns(transfer + 1);
+        if (taps) begin
+          meet_access(1'b1, TAPS_BASE + 16'(8 * onu) + 16'd4, apb_value[63:32], at_ns, unused);
+        end else begin
+          meet_access(1'b1, THRESHOLDS_BASE + 16'(4 * onu), apb_value[31:0], at_ns, unused);
+        end
+        start_ns = transfer_start_ns;
+        end_ns   = transfer_end_ns;
+
+        // Presets read, against the side of A
+        flight_presets_used(onu, transfer, start, used[0], used[1]);
+        read_name = (used[taps] == 1) ? "V" : (used[taps] == 0) ? "M" : "neither";
+        $display("presets in flight, %s write from %0.1f to %0.1f ns about the preset read (rise A + 1): burst read %s",
+                 flight_memory_name(taps), start_ns - event_ns, end_ns - event_ns, read_name);
+        if (used[taps] < 0) continue;
+        seen[taps][used[taps]]++;
+        if (end_ns < rise_ns(transfer) && used[taps] != 1) begin
+          flight_miss($sformatf("%s write done %0.1f ns before the transfer edge A, but the burst read M",
+                                flight_memory_name(taps), rise_ns(transfer) - end_ns));
+        end
+        if (start_ns > rise_ns(transfer) && used[taps] != 0) begin
+          flight_miss($sformatf("%s write from %0.1f ns after the transfer edge A, but the burst read V",
+                                flight_memory_name(taps), start_ns - rise_ns(transfer)));
+        end
+        if (used[taps ? 0 : 1] != 0) begin
+          flight_miss($sformatf("burst of ONU %0d read the other memory's V", onu));
+        end
+
+        // E(V) after a read of V, else V
+        flight_wait_write_back(start, 16);
+        flight_expect_word(onu, taps,
+                           (used[taps] == 1) ? (taps ? flight_taps_end(apb_value)
+                                                     : 64'(flight_thresholds_end(apb_value[31:0])))
+                                             : apb_value,
+                           $sformatf("write from %0.1f to %0.1f ns about the preset read, burst read %s: ",
+                                     start_ns - event_ns, end_ns - event_ns, (used[taps] == 1) ? "V" : "M"));
+      end
+      if (seen[taps][0] == 0 || seen[taps][1] == 0) begin
+        flight_miss($sformatf("the %s sweep never crossed the preset read (%0d bursts read V, %0d read M)",
+                              flight_memory_name(taps), seen[taps][1], seen[taps][0]));
+      end
+    end
+    flight_close("write meeting the preset read");
+  endtask
+
+  // Writes while the burst is pending
+  task automatic flight_pending();
+    int          onu;
+    int          transfer;
+    int          start;
+    real         start_ns [2];
+    real         end_ns [2];
+    logic [63:0] stats;
+    logic [63:0] wide;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    write64(STATS_BASE + 16'(8 * onu), 64'h0007_0003_0002_0005);
+    flight_low_half(onu);
+
+    flight_burst(onu, 4, 60, 40, 1'b1, transfer, start);
+    flight_write(onu, 1'b1, rise_ns(transfer) + 1.0, start_ns[1], end_ns[1]);
+    flight_write(onu, 1'b0, $realtime, start_ns[0], end_ns[0]);
+    flight_inside(start_ns[1], end_ns[1], transfer, start, "taps write while pending");
+    flight_inside(start_ns[0], end_ns[0], transfer, start, "thresholds write while pending");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 40);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps(onu, 1'b1), "");
+
+    // Statistics still written back
+    read64(STATS_BASE + 16'(8 * onu), wide);
+    stats = statistics_after(64'h0007_0003_0002_0005, 40);
+    if (wide !== stats) flight_miss($sformatf("statistics of ONU %0d %h, expected %h", onu, wide, stats));
+
+    // Next burst of the ONU
+    flight_burst(onu, 4, 8, 16, 1'b1, transfer, start);
+    flight_expect_presets(onu, transfer, start, 1, 1);
+    flight_wait_write_back(start, 16);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                        flight_taps_end(flight_taps(onu, 1'b1)), "after the next burst: ");
+    flight_close("writes taken while the burst is pending");
+  endtask
+
+  // Writes while the burst is active
+  task automatic flight_active();
+    real targets [6] = '{-36.0, -34.0, -32.0, -30.0, -28.0, -26.0};
+    int  onu;
+    int  transfer;
+    int  start;
+    real at_ns;
+    real start_ns [2];
+    real end_ns [2];
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_low_half(onu);
+    flight_burst(onu, 4, 8, 60, 1'b1, transfer, start);
+    flight_write(onu, 1'b1, rise_ns(start) + 1.0, start_ns[1], end_ns[1]);
+    flight_write(onu, 1'b0, $realtime, start_ns[0], end_ns[0]);
+    flight_inside(start_ns[1], end_ns[1], start, start + 60, "taps write while active");
+    flight_inside(start_ns[0], end_ns[0], start, start + 60, "thresholds write while active");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 60);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps(onu, 1'b1), "");
+
+    // Thresholds writes swept across S
+    foreach (targets[d]) begin
+      onu = flight_next_onu();
+      flight_prepare(onu);
+      flight_place(4, 24, targets[d], transfer, at_ns);
+      flight_burst(onu, transfer - fr_done, 24, 16, 1'b1, transfer, start);
+      flight_write(onu, 1'b0, at_ns, start_ns[0], end_ns[0]);
+      $display("presets in flight, thresholds write from %0.1f to %0.1f ns about the start S",
+               start_ns[0] - rise_ns(start), end_ns[0] - rise_ns(start));
+      flight_inside(start_ns[0], end_ns[0], transfer + 1, start + 16, "thresholds write about the start");
+      flight_expect_presets(onu, transfer, start, 0, 0);
+      flight_wait_write_back(start, 16);
+      flight_expect_word(onu, 1'b0, 64'(flight_thresholds(onu, 1'b1)),
+                         $sformatf("write from %0.1f to %0.1f ns about S: ", start_ns[0] - rise_ns(start),
+                                   end_ns[0] - rise_ns(start)));
+    end
+    flight_close("writes taken while the burst is active");
+  endtask
+
+  // Writes swept across the write-back load (S' + 3)
+  task automatic flight_about_write_back(input string name, input real targets [8], input int count);
+    int  onu;
+    int  transfer;
+    int  start;
+    int  taps;
+    real at_ns;
+    real start_ns;
+    real end_ns;
+    real event_ns;
+    for (int d = 0; d < count; d++) begin
+      taps = (d >= count - 2);
+      onu  = flight_next_onu();
+      flight_prepare(onu);
+      if (taps) flight_low_half(onu);
+      flight_place(4, 8 + 24 + 3, targets[d], transfer, at_ns);
+      flight_burst(onu, transfer - fr_done, 8, 24, 1'b1, transfer, start);
+      event_ns = rise_ns(start + 24 + 3);
+      flight_write(onu, taps, at_ns, start_ns, end_ns);
+      $display("presets in flight, %s write from %0.1f to %0.1f ns about the write-back load (S' + 3)",
+               flight_memory_name(taps), start_ns - event_ns, end_ns - event_ns);
+      flight_inside(start_ns, end_ns, start, start + 24 + 40,
+                    $sformatf("%s write about the write-back", flight_memory_name(taps)));
+      flight_expect_presets(onu, transfer, start, 0, 0);
+      flight_wait_write_back(start, 24);
+      flight_expect_word(onu, taps, taps ? flight_taps(onu, 1'b1) : 64'(flight_thresholds(onu, 1'b1)),
+                         $sformatf("write from %0.1f to %0.1f ns about the write-back load: ", start_ns - event_ns,
+                                   end_ns - event_ns));
+    end
+    flight_close(name);
+  endtask
+
+  // Writes after the write-back
+  task automatic flight_after_write_back();
+    int  onu;
+    int  transfer;
+    int  start;
+    real start_ns;
+    real end_ns;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_burst(onu, 4, 8, 16, 1'b1, transfer, start);
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 16);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)),
+                        flight_taps_end(flight_taps(onu, 1'b0)), "before the write: ");
+
+    flight_write(onu, 1'b0, $realtime, start_ns, end_ns);
+    flight_low_half(onu);
+    flight_write(onu, 1'b1, $realtime, start_ns, end_ns);
+    wait_rise(fr_done + 24);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps(onu, 1'b1), "");
+    flight_close("writes taken after the write-back");
+  endtask
+
+  // Writes swept across the second announcement A2. The second burst's fe_
+  // codes show whether it read V or skipped the swap.
+  task automatic flight_second_bursts();
+    real targets [4] = '{-40.0, -36.0, -32.0, -28.0};
+    int  onu;
+    int  transfer [4];
+    int  start [4];
+    int  id [4];
+    int  seen [2];
+    int  used [2];
+    real at_ns;
+    real start_ns;
+    real end_ns;
+    real event_ns;
+    string when;
+    string outcome;
+    seen[0] = 0;
+    seen[1] = 0;
+    foreach (targets[d]) begin
+      onu = flight_next_onu();
+      flight_prepare(onu);
+
+      // Three bursts of the ONU and the filler
+      flight_place(4, 8 + 12, targets[d], transfer[0], at_ns);
+      flight_burst(onu, transfer[0] - fr_done, 8, 0, 1'b0, transfer[0], start[0]);
+      id[0] = flight_burst_id;
+      transfer[1] = start[0] + 12;
+      start[1]    = transfer[1] + 12;
+      transfer[2] = start[1] + 4;
+      start[2]    = transfer[2] + 46;
+      id[1] = ann_posted;
+      post_announcement(onu, 12, transfer[1]);
+      id[2] = ann_posted;
+      post_announcement(onu, 46, transfer[2]);
+      flight_filler_id = ann_posted;
+      post_announcement(FLIGHT_FILLER, 56, start[2] + 4);
+      flight_last_start = start[2] + 60;
+
+      // Write about A2
+      event_ns = rise_ns(transfer[1]);
+      flight_write(onu, 1'b0, at_ns, start_ns, end_ns);
+      flight_expect_presets(onu, transfer[0], start[0], 0, 0);
+      flight_burst_id = id[1];
+      flight_presets_used(onu, transfer[1], start[1], used[0], used[1]);
+      when = $sformatf("write from %0.1f to %0.1f ns about the second announcement, second burst %s: ",
+                       start_ns - event_ns, end_ns - event_ns, (used[0] == 1) ? "read V" : "skipped the swap");
+      outcome = (used[0] == 1) ? "second burst read V" : (used[0] == 0) ? "swap skipped" : "neither";
+      $display("presets in flight, thresholds write from %0.1f to %0.1f ns about the second announcement (A2): %s",
+               start_ns - event_ns, end_ns - event_ns, outcome);
+      if (used[0] < 0) continue;
+      seen[used[0]]++;
+      if (used[1] != 0) flight_miss({when, "second burst read the taps V"});
+      if (end_ns < event_ns && used[0] != 1) flight_miss({when, "the write was done before A2"});
+      if (start_ns > event_ns && used[0] != 0) flight_miss({when, "the write started after A2"});
+
+      // Memory after each write-back
+      wait_rise(start[1] + 8);
+      flight_expect_word(onu, 1'b0, 64'(flight_thresholds(onu, 1'b1)), {when, "after the first write-back: "});
+      flight_burst_id = id[2];
+      flight_expect_presets(onu, transfer[2], start[2], 1, 0);
+      wait_rise(start[2] + 8);
+      flight_expect_word(onu, 1'b0,
+                         (used[0] == 1) ? 64'(flight_thresholds_end(flight_thresholds(onu, 1'b1)))
+                                        : 64'(flight_thresholds(onu, 1'b1)),
+                         {when, "after the second write-back: "});
+      flight_wait_write_back(start[2], 60);
+      flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                          flight_taps_end(flight_taps(onu, 1'b0)), {when, "after the third write-back: "});
+    end
+    if (seen[0] == 0 || seen[1] == 0) begin
+      flight_miss($sformatf("the sweep never crossed the second announcement (%0d second bursts read V, %0d skipped)",
+                            seen[1], seen[0]));
+    end
+    flight_close("second and third bursts of the ONU, writes about the second announcement");
+  endtask
+
+  // Second burst with its swap skipped. The thresholds write comes while it
+  // is pending, and the taps write while it runs after the first write-back.
+  task automatic flight_skipped_swap();
+    int  onu;
+    int  transfer;
+    int  start [4];
+    int  id [2];
+    real start_ns;
+    real end_ns;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+
+    // Three bursts of the ONU and the filler
+    flight_burst(onu, 4, 8, 0, 1'b0, transfer, start[0]);
+    start[1] = start[0] + 30;
+    start[2] = start[1] + 200;
+    start[3] = start[2] + 60;
+    id[0] = ann_posted;
+    post_announcement(onu, 26, start[0] + 4);
+    id[1] = ann_posted;
+    post_announcement(onu, 20, start[2] - 20);
+    flight_filler_id = ann_posted;
+    post_announcement(FLIGHT_FILLER, 56, start[2] + 4);
+    flight_last_start = start[3];
+
+    // Thresholds write
+    flight_write(onu, 1'b0, rise_ns(start[0] + 5) + 1.0, start_ns, end_ns);
+    flight_inside(start_ns, end_ns, start[0] + 4, start[1], "thresholds write while the skipped burst is pending");
+    flight_expect_presets(onu, transfer, start[0], 0, 0);
+    flight_burst_id = id[0];
+    flight_expect_presets(onu, start[0] + 4, start[1], 0, 0);
+    wait_rise(start[1] + 8);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps_end(flight_taps(onu, 1'b0)),
+                        "after the first write-back: ");
+
+    // Taps write
+    flight_low_half(onu);
+    flight_write(onu, 1'b1, $realtime, start_ns, end_ns);
+    flight_inside(start_ns, end_ns, start[1] + 3, start[2] - 20, "taps write in the second burst");
+
+    // Third burst
+    flight_burst_id = id[1];
+    flight_expect_presets(onu, start[2] - 20, start[2], 1, 1);
+    wait_rise(start[2] + 8);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps(onu, 1'b1), "after the second write-back: ");
+    flight_wait_write_back(start[2], 60);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                        flight_taps_end(flight_taps(onu, 1'b1)), "after the third write-back: ");
+    flight_close("second burst of the ONU with the swap skipped");
+  endtask
+
+  // Writes to another ONU's entry
+  task automatic flight_other_onu();
+    int  onu;
+    int  other;
+    int  transfer;
+    int  start;
+    real start_ns [2];
+    real end_ns [2];
+    onu   = flight_next_onu();
+    other = flight_next_onu();
+    flight_prepare(onu);
+    flight_prepare(other);
+    flight_low_half(other);
+    flight_burst(onu, 4, 8, 60, 1'b1, transfer, start);
+    flight_write(other, 1'b1, rise_ns(start) + 1.0, start_ns[1], end_ns[1]);
+    flight_write(other, 1'b0, $realtime, start_ns[0], end_ns[0]);
+    flight_inside(start_ns[1], end_ns[1], start, start + 60, "taps write to the other entry");
+    flight_inside(start_ns[0], end_ns[0], start, start + 60, "thresholds write to the other entry");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 60);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)),
+                        flight_taps_end(flight_taps(onu, 1'b0)), "");
+    flight_expect_words(other, flight_thresholds(other, 1'b1), flight_taps(other, 1'b1), "");
+    flight_close("write to another ONU's entry");
+  endtask
+
+  // Bursts ended by loss of signal. The first has a thresholds write while
+  // it runs, and the second a taps write after its write-back.
+  task automatic flight_loss_of_signal();
+    int  onu;
+    int  transfer;
+    int  start;
+    int  dark;
+    int  last_group;
+    real start_ns;
+    real end_ns;
+    for (int after = 0; after < 2; after++) begin
+      onu = flight_next_onu();
+      flight_prepare(onu);
+      apb_write(ADDR_LOS_COUNT, 32'd4);
+
+      // Burst and dark input
+      flight_burst(onu, 4, 8, 0, 1'b0, transfer, start);
+      dark = rise_edge_of(fr_done) + 4 * (start - fr_done) + 160;
+      schedule_add(dark, '0);
+      schedule_add(dark + 96, fill_word(20));
+      last_group = (160 + 3) / 4;
+      if (!after) begin
+        flight_write(onu, 1'b0, rise_ns(start) + 1.0, start_ns, end_ns);
+        flight_inside(start_ns, end_ns, start, start + 40, "thresholds write before the loss of signal");
+      end
+      flight_expect_presets(onu, transfer, start, 0, 0);
+
+      // Loss of signal
+      wait_rise(start + last_group + 3 + 12);
+      if (seen_fr[(start + last_group + 3) % HISTORY][82:80] !== 3'b101
+          || seen_fr[(start + last_group + 4) % HISTORY][80] !== 1'b0) begin
+        flight_miss($sformatf("loss of signal did not end the burst of ONU %0d with group %0d", onu, last_group));
+      end
+      apb_expect(ADDR_STATUS, 32'h2, 32'h2, "presets in flight: STATUS.LOS after loss of signal");
+      apb_write(ADDR_STATUS, 32'h3);
+      apb_write(ADDR_LOS_COUNT, 32'd0);
+      if (!after) begin
+        flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps_end(flight_taps(onu, 1'b0)),
+                            "after the loss of signal: ");
+      end else begin
+        flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)),
+                            flight_taps_end(flight_taps(onu, 1'b0)), "after the loss of signal, before the write: ");
+        flight_low_half(onu);
+        flight_write(onu, 1'b1, $realtime, start_ns, end_ns);
+      end
+
+      // Next burst of the ONU
+      flight_burst(onu, 4, 8, 20, 1'b1, transfer, start);
+      flight_expect_presets(onu, transfer, start, !after, after);
+      flight_wait_write_back(start, 20);
+      flight_expect_words(onu,
+                          after ? flight_thresholds_end(flight_thresholds(onu, 1'b0))
+                                : flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                          after ? flight_taps_end(flight_taps(onu, 1'b1)) : flight_taps_end(flight_taps(onu, 1'b0)),
+                          after ? "taps write after the write-back, after the next burst: "
+                                : "thresholds write in the burst, after the next burst: ");
+    end
+    flight_close("bursts ended by loss of signal, and the next burst of the ONU");
+  endtask
+
+  // Core reset between the writes and the write-back
+  task automatic flight_core_reset();
+    int  onu;
+    int  transfer;
+    int  start;
+    real start_ns [2];
+    real end_ns [2];
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_low_half(onu);
+    flight_burst(onu, 4, 8, 0, 1'b0, transfer, start);
+    flight_write(onu, 1'b1, rise_ns(start) + 1.0, start_ns[1], end_ns[1]);
+    flight_write(onu, 1'b0, $realtime, start_ns[0], end_ns[0]);
+    flight_inside(start_ns[1], end_ns[1], start, start + 1000, "taps write while active");
+    flight_inside(start_ns[0], end_ns[0], start, start + 1000, "thresholds write while active");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+
+    apb_idle(2);
+    core_reset(core_reset_minimum() + 20.0);
+    drop_announcements();
+    apb_idle(8);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps(onu, 1'b1), "after the core reset: ");
+
+    // Next burst of the ONU
+    apb_write(ADDR_LOOP, 32'h0);
+    apb_write(ADDR_LOS_COUNT, 32'd0);
+    flight_burst(onu, 4, 8, 24, 1'b1, transfer, start);
+    flight_expect_presets(onu, transfer, start, 1, 1);
+    flight_wait_write_back(start, 24);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                        flight_taps_end(flight_taps(onu, 1'b1)), "after the next burst's write-back: ");
+    flight_close("core reset between the write and the write-back");
+  endtask
+
+  // presetn after the write is taken
+  task automatic flight_presetn_after();
+    int  onu;
+    int  transfer;
+    int  start;
+    real start_ns;
+    real end_ns;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_burst(onu, 4, 8, 100, 1'b1, transfer, start);
+    flight_write(onu, 1'b0, rise_ns(start) + 1.0, start_ns, end_ns);
+    flight_inside(start_ns, end_ns, start, start + 100, "thresholds write while active");
+    apb_reset(apb_reset_minimum());
+    apb_idle(4);
+    if ($realtime >= rise_ns(start + 100)) flight_miss("presetn did not end before the burst did");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 100);
+    flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps_end(flight_taps(onu, 1'b0)), "");
+    flight_close("presetn between the write and the write-back");
+  endtask
+
+  // presetn in the setup phase of the write
+  task automatic flight_presetn_before();
+    int          onu;
+    int          transfer;
+    int          start;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    flight_burst(onu, 4, 8, 60, 1'b1, transfer, start);
+    wait_rise(start + 1);
+    fork
+      apb_transfer(1'b1, THRESHOLDS_BASE + 16'(4 * onu), flight_thresholds(onu, 1'b1), 4'b1111, data, error, aborted);
+      begin
+        @(posedge pclk);
+        #(APB_DRIVE + 0.5);
+        apb_reset(apb_reset_minimum());
+      end
+    join
+    if (!aborted) flight_miss("presetn did not stop the write in its setup phase");
+    apb_idle(4);
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 60);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)),
+                        flight_taps_end(flight_taps(onu, 1'b0)), "");
+    flight_close("presetn before the write is taken");
+  endtask
+
+  // Write to one memory alone
+  task automatic flight_each_memory();
+    int  onu;
+    int  transfer;
+    int  start;
+    real start_ns;
+    real end_ns;
+    for (int taps = 0; taps < 2; taps++) begin
+      onu = flight_next_onu();
+      flight_prepare(onu);
+      if (taps) flight_low_half(onu);
+      flight_burst(onu, 4, 8, 40, 1'b1, transfer, start);
+      flight_write(onu, taps, rise_ns(start) + 1.0, start_ns, end_ns);
+      flight_inside(start_ns, end_ns, start, start + 40, $sformatf("%s write while active", flight_memory_name(taps)));
+      flight_expect_presets(onu, transfer, start, 0, 0);
+      flight_wait_write_back(start, 40);
+      if (taps) begin
+        flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)), flight_taps(onu, 1'b1),
+                            "after a taps write: ");
+      end else begin
+        flight_expect_words(onu, flight_thresholds(onu, 1'b1), flight_taps_end(flight_taps(onu, 1'b0)),
+                            "after a thresholds write: ");
+      end
+    end
+    flight_close("each memory judged on its own");
+  endtask
+
+  // Preset read meeting a partly cancelled write-back. The second burst is
+  // transferred at S' + 4, so its preset read meets the queued write-back of
+  // the first.
+  task automatic flight_forwarding();
+    int  onu;
+    int  transfer [2];
+    int  start [2];
+    int  id;
+    int  filler;
+    real start_ns;
+    real end_ns;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+
+    // Two bursts of the ONU and the filler
+    flight_burst(onu, 4, 8, 24, 1'b1, transfer[0], start[0]);
+    filler      = flight_filler_id;
+    transfer[1] = start[0] + 24 + 4;
+    start[1]    = transfer[1] + 8;
+    id = ann_posted;
+    post_announcement(onu, 8, transfer[1]);
+    flight_filler_id = ann_posted;
+    post_announcement(FLIGHT_FILLER, 12, start[1] + 4);
+    flight_last_start = start[1] + 16;
+
+    flight_write(onu, 1'b0, rise_ns(start[0]) + 1.0, start_ns, end_ns);
+    flight_inside(start_ns, end_ns, start[0], start[0] + 24, "thresholds write while active");
+    flight_expect_presets(onu, transfer[0], start[0], 0, 0);
+    flight_transferred(filler, start[0] + 4, "filler burst");
+    flight_burst_id = id;
+    flight_expect_presets(onu, transfer[1], start[1], 1, 0);
+    flight_wait_write_back(start[1], 16);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b1)),
+                        flight_taps_end(flight_taps(onu, 1'b0)), "");
+    flight_close("preset read meeting a write-back whose thresholds part is cancelled");
+  endtask
+
+  // Failed writes and a low-half write
+  task automatic flight_cancel_nothing();
+    int          onu;
+    int          transfer;
+    int          start;
+    logic [63:0] apb_value;
+    onu = flight_next_onu();
+    flight_prepare(onu);
+    apb_value = flight_taps(onu, 1'b1);
+    flight_burst(onu, 4, 8, 100, 1'b1, transfer, start);
+    wait_rise(start + 1);
+    apb_expect_error(1'b1, THRESHOLDS_BASE + 16'(4 * onu), flight_thresholds(onu, 1'b1), 4'b0111,
+                     "presets in flight: thresholds write with a partial strobe");
+    apb_write(TAPS_BASE + 16'(8 * onu), apb_value[31:0]);
+    apb_expect_error(1'b1, TAPS_BASE + 16'(8 * onu) + 16'd4, apb_value[63:32], 4'b0011,
+                     "presets in flight: taps high half with a partial strobe");
+    if ($realtime >= rise_ns(start + 100)) flight_miss("the writes did not end before the burst did");
+    flight_expect_presets(onu, transfer, start, 0, 0);
+    flight_wait_write_back(start, 100);
+    flight_expect_words(onu, flight_thresholds_end(flight_thresholds(onu, 1'b0)),
+                        flight_taps_end(flight_taps(onu, 1'b0)), "");
+    flight_close("failed writes and a low-half write");
+  endtask
+
+  task automatic presets_in_flight();
+    // Write starts about the load edge S' + 3. Those of to_load are taken
+    // from S' - 1 to S' + 3 and those of queued from S' + 4 on, and the last
+    // two of each are taps writes.
+    real to_load [8] = '{-42.0, -39.0, -36.0, -33.0, -30.0, -38.0, -32.0, 0.0};
+    real queued [8]  = '{-27.0, -24.0, -21.0, -18.0, -25.0, -20.0, 0.0, 0.0};
+    logic [63:0] filler_taps;
+
+    // Filler presets and open loops
+    filler_taps = '0;
+    filler_taps[8:0] = 9'd64;
+    write64(TAPS_BASE + 16'(8 * FLIGHT_FILLER), filler_taps);
+    apb_write(THRESHOLDS_BASE + 16'(4 * FLIGHT_FILLER), {5'b0, 7'd5, 4'd1, 8'(-10), 8'(10)});
+    apb_write(ADDR_LOOP, 32'h0);
+    apb_write(ADDR_LOS_COUNT, 32'd0);
+    apb_write(ADDR_STATUS, 32'h3);
+    schedule_clear();
+    schedule_add(0, fill_word(20));
+    source_mode       = SOURCE_SCHEDULE;
+    flight_onu        = 160;
+    flight_last_start = fr_done;
+    flight_misses     = "";
+
+    flight_before_read();
+    flight_meeting_read();
+    flight_pending();
+    flight_active();
+    flight_about_write_back("writes taken from the end up to the write-back load", to_load, 7);
+    flight_about_write_back("writes meeting a queued write-back", queued, 6);
+    flight_after_write_back();
+    flight_second_bursts();
+    flight_skipped_swap();
+    flight_other_onu();
+    flight_forwarding();
+    flight_loss_of_signal();
+    flight_presetn_after();
+    flight_presetn_before();
+    flight_each_memory();
+    flight_cancel_nothing();
+    flight_core_reset();
+
+    // Dark input ends the filler's last burst
+    while (ann_transferred < ann_posted) @(fr_sampled);
+    wait_rise(flight_last_start + 4);
+    apb_write(ADDR_LOS_COUNT, 32'd4);
+    schedule_add(rise_edge_of(fr_done) + 8, '0);
+    wait_rise(fr_done + 24);
+    apb_write(ADDR_STATUS, 32'h3);
+    $display("presets in flight: ONUs %0d to %0d used, done at %0.1f us", 160, flight_onu - 1, $realtime / 1000.0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3818,7 +4799,7 @@ module rxdsp_tb;
       "offsets":    return 300.0;
       "loss":       return 100.0;
       "threshold":  return 40.0;
-      "apb":        return 100.0;
+      "apb":        return 200.0;
       "capture":    return 400.0;
       "eye":        return 200.0;
       "reset_core": return 200.0;
