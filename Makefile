@@ -17,14 +17,10 @@ help:
 	@echo "early     sign-off constraint and tap checks on the placed database"
 	@echo "ci        what continuous integration runs"
 	@echo "views     GDS, LEF, Liberty, netlist, SPEF and SDC of the routed design"
-	@echo "eco-bench sign-off lock, design and bench checks of the ECO's patched copy"
-	@echo "eco-final the ECO on the routed release 1.1 database, to GDS"
-	@echo "eco-signoff views, sign-off command and own checks of the ECO"
-	@echo "signoff   rebuild to GDS, ECO included, run the sign-off command and every own check"
+	@echo "signoff   rebuild to GDS, run the sign-off command and every own check"
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model cases
@@ -54,12 +50,11 @@ early: gplace
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The function checks, the ECO's bench among them, and the flow run side by
-# side. Each failure is kept and reported, and any one fails the run.
+# The function checks and the flow run side by side. Each failure is kept
+# and reported, and any one fails the run.
 ci:
 	@mkdir -p build; \
-	( $(MAKE) --no-print-directory function > build/ci-function.log 2>&1; status=$$?; \
-	  $(MAKE) --no-print-directory eco-bench >> build/ci-function.log 2>&1 || status=1; echo $$status > build/ci-function.rc ) & \
+	( $(MAKE) --no-print-directory function > build/ci-function.log 2>&1; echo $$? > build/ci-function.rc ) & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
@@ -108,8 +103,7 @@ $(OWN_BUILD)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # The sign-off command and each own check run whatever the others give, and
-# any failure fails the target. The ECO of release 1.2 follows on the same
-# release 1.1 database (eco/eco.mk). SIGNOFF_ARGS=--record from the environment
+# any failure fails the target. SIGNOFF_ARGS=--record from the environment
 # records the run in runs/signoff.csv; a make variable on the command line
 # would enter every stage digest and rebuild the design.
 SIGNOFF_ARGS ?=
@@ -121,6 +115,5 @@ signoff: views
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: eco-signoff failed"; status=1; }; \
 	echo "signoff: sign-off command and own checks status $$status"; \
 	exit $$status

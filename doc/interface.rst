@@ -158,16 +158,23 @@ statistics read-modify-write and APB in that order.
 Requests                             Outcome
 ===================================  ========================================
 preset read and APB write of the     The preset read takes the old value, and
-same ONU, taps or thresholds         the APB write lands after it.
-write-back and APB write of the      The write-back is written first and the
-same ONU in the same cycle           APB value after it, so the memory holds
-                                     the APB value. An APB write that lands
-                                     before the write-back is queued is
-                                     overwritten by it.
-write-back and APB read of the       The write-back is written first and the
-same ONU                             read returns it.
+same ONU, taps or thresholds         the APB write lands after it and cancels
+                                     the burst's write-back to that memory
+                                     (section 3.1).
+write-back and APB write of the      An APB write taken from the preset read
+same ONU, taps or thresholds         up to the edge that loads the write-back
+                                     register cancels the write-back, so the
+                                     memory holds the APB value. One that
+                                     meets a queued write-back lands after
+                                     it, so the memory holds the APB value.
+write-back and APB read of the       A queued write-back is written first
+same ONU                             and the read returns it. After a
+                                     cancelled write-back the read returns
+                                     the memory word.
 preset read and a queued write-back  The queued values are forwarded to the
-of the same ONU                      preset read.
+of the same ONU                      preset read. A cancelled write-back is
+                                     not queued, so the read takes the
+                                     memory word.
 statistics read-modify-write and     The read-modify-write completes first,
 APB write of the same ONU            so an APB clear that meets it leaves 0.
                                      An APB write that lands before it is
@@ -197,6 +204,78 @@ reset                                while the core reset is asserted fails
                                      cut by the reset fails with PSLVERR.
 two APB accesses                     Served in order, one at a time.
 ===================================  ========================================
+
+3.1 APB writes to presets in flight
+-----------------------------------
+
+Firmware can re-preset an ONU while its bursts keep arriving. An APB write
+to entry n of the taps or thresholds memory holds until a preset read of ONU
+n takes it, because it cancels the write-back to that memory of every burst
+whose values were read before the write (section 5.7 of the specification).
+The next announcement of ONU n then reads presets even when ONU n owns the
+active values, so the write reaches the next burst of ONU n. The statistics
+write-back is never cancelled. The outcomes for one ONU n and
+one memory are listed below. V is the APB value, M the word that the preset
+read of the burst took, and E the burst's end value. "Taken" is the clk_div4
+edge at which the memory's input registers take the write, and for a taps
+word it is the write of the high half.
+
+==============================  =============================  ===============
+APB write to entry n            Burst of ONU n                 Memory holds
+                                                               afterwards
+==============================  =============================  ===============
+taken before the preset read    reads V as presets and writes  E
+                                E back
+meeting the preset read (A)     reads M, the write lands       V
+                                after it, write-back
+                                cancelled
+taken while the burst is        runs on M, write-back          V
+pending (after A, up to S)      cancelled
+taken while the burst is        runs on M, write-back          V
+active (S up to its end)        cancelled
+taken from the end up to the    write-back cancelled           V
+edge that loads the
+write-back register
+meeting a queued write-back     write-back written first, the  V
+                                APB write lands after it
+taken after the write-back      nothing more is written        V
+second burst of ONU n, write    the second burst's swap is     V, then the
+taken after the first burst's   not skipped, it reads V as     second burst's
+preset read and before the      presets, and the first         end value
+second announcement             burst's write-back is
+                                cancelled
+second burst of ONU n with the  the second burst runs on the   V, then the
+swap skipped, write taken at    first burst's values, both     third burst's
+or after the second             write-backs are cancelled,     end value
+announcement (A)                and the third burst of n
+                                reads V
+to another ONU's entry m        written back as usual, entry   E in entry n,
+                                m is not touched by ONU n      V in entry m
+burst ended by loss of signal,  write-back cancelled, and the  V
+write taken up to the edge      next burst of n reads V,
+that loads the write-back       because its swap is not
+register                        skipped
+burst ended by loss of signal,  the write lands after the      V
+write taken after its           write-back, and the next
+write-back                      burst of n reads V, because
+                                its swap is not skipped
+core reset (rst_n) between the  every burst and its queued     V
+write and the write-back        write-back are dropped, and
+                                the next burst of n reads V
+presetn between the write and   the write stands and the       V
+the write-back                  write-back is cancelled
+presetn before the write is     the write has no effect        E
+taken
+==============================  =============================  ===============
+
+Each memory is judged on its own. A write to the thresholds entry alone
+leaves the taps write-back in place, and the reverse. When ONU n owns the
+active values, a write to one memory alone makes the next burst of n read
+both. The other memory then gives its stored word, which does not yet hold
+the end value of a burst of n that is still running. Firmware that
+re-presets an ONU while its bursts follow each other should therefore write
+both entries. A later preset read of ONU n takes V, after which the rules
+start again for that burst. A failed access (PSLVERR) cancels nothing.
 
 4 Behaviour in reset
 ====================

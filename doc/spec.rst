@@ -615,7 +615,9 @@ is still running or has ended), the swap is skipped. No preset is read, no
 unit loads presets at its switch edge, and the ``fe_`` registers keep following
 adapt's codes. Every unit still copies its end values and starts the new
 burst's word count at its switch edge, so the active values run on into the
-new burst and the ending burst's write-back still takes place.
+new burst and the ending burst's write-back still takes place, unless section
+5.7 cancels it. The swap is not skipped while a cancel flag of the active
+values is set (section 5.7).
 
 5.3 Switching presets
 ---------------------
@@ -697,7 +699,83 @@ read-modify-write holds its memory for two cycles, so nothing falls between
 its read and its write. The outcome of every pair of requests that can meet
 on one address is given in the Chaffinch-RXDSP Interface document.
 
-5.7 Further rules
+5.7 APB writes to presets in flight
+-----------------------------------
+
+A burst's values descend from the taps and thresholds words of its ONU that
+its preset read took at A. A burst whose swap is skipped reads no presets and
+runs on the active values, so its values descend from the preset read of the
+burst that loaded them. An APB write to entry n of the taps or thresholds
+memory that is taken after that preset read makes the values of a burst of ONU
+n stale. The burst's write-back to that memory is then cancelled, and the
+memory keeps the APB value. Each memory is judged on its own, and the
+statistics read-modify-write is never cancelled.
+
+An APB write is taken at the clk_div4 edge at which the memory's input
+registers take it, and the memory is written at the next edge. Only an access
+that writes the memory counts. A write to the low half of a taps word goes
+into the write holding register and cancels nothing, and the write to the high
+half is the one that is taken. A failed access has no effect and cancels
+nothing.
+
+The controller keeps one cancel flag per memory for each set of values in
+flight. The flags are given below.
+
+========  ===================================  ============================
+Flag      Loaded                               Set afterwards by an APB
+                                               write taken to the entry of
+========  ===================================  ============================
+pending   clear at A + 1, after the preset     the pending ONU
+          read (set instead by an APB write
+          taken at A + 1 to the pending ONU).
+          A skipped swap leaves it as it is
+          and does not use it.
+active    at S, from the pending flag when     the active ONU, for as long
+          presets are loaded and kept          as it owns the active
+          otherwise, and set as well by an     values, also after loss of
+          APB write taken at S to the pending  signal
+          ONU
+ending    at the end (S' or loss of signal),   the ending ONU
+          from the active flag, and set as
+          well by an APB write taken at that
+          edge to the ending ONU
+========  ===================================  ============================
+
+At the edge that loads the write-back register, the write-back of a memory is
+queued only when the ending flag of that memory is clear and no APB write to
+the ending ONU's entry is taken at that edge. A cancelled write-back writes
+nothing, is not forwarded to a preset read, and holds off no APB access. A
+write-back that is queued is written as in section 5.6, and an APB write that
+meets it waits and lands after it.
+
+A set active flag of either memory, as it stands before A, also keeps the next
+announcement of the active ONU from skipping the swap. That burst reads both
+memories at A and loads its presets at the switch edges, as for any other ONU,
+so the APB value reaches it. The other memory gives what a preset read gives
+at A, the memory word or a queued write-back forwarded to it (section 5.2).
+While the burst in flight is still running, its write-back comes only after
+that read, so that memory's values start again from the word stored before the
+burst in flight. A write to both memories avoids this.
+
+An APB write can never be taken at an A that reads presets, because the preset
+read has the memory at that edge, so a write that meets the preset read lands
+after it and cancels the write-back. At the A of a skipped swap there is no
+preset read, and a write to the ONU's entry taken there sets the active flag,
+so it cancels the skipped burst's write-back and reaches the burst after it.
+No APB write to any entry of a memory can be taken after the load edge while a
+write-back of that memory is queued. A write taken at the load edge itself is
+decided before the write-back is queued, and cancels it. The outcome of each
+case is listed in section 3.1 of the Chaffinch-RXDSP Interface.
+
+A core reset drops the bursts in flight and the queued write-back, so no
+write-back follows it. The flags have no reset. The first burst after a core
+reset always reads presets, which clears its pending flag, and the active and
+ending flags are loaded from that flag before any write-back uses them.
+presetn does not touch the flags, so a write taken before presetn still
+cancels the write-back. A write that presetn stops before it is taken has no
+effect and cancels nothing.
+
+5.8 Further rules
 -----------------
 
 The rules below complete the sections above.

@@ -471,12 +471,327 @@ def summary(case, model, outputs, sent):
     return "\n".join(lines)
 
 
+# ============================================================================
+# APB writes to presets in flight
+# ============================================================================
+
+# The loops are off and the input is constant, so a burst's end values E are
+# the presets that it read. The start word M sets bit 31 of the thresholds word
+# and bit 63 of the taps word, and the APB value V sets bits 30 and 62 instead.
+# The write-back writes these unused bits as 0, so M, V, E(M) and E(V) differ.
+
+FILLER = 190
+THRESHOLDS_USED = 0x07FFFFFF
+TAPS_USED = (1 << 45) - 1
+
+
+def cancel_words(onu, apb):
+    """Thresholds and taps words M (apb False) or V (apb True) of an ONU"""
+    if apb:
+        presets = Presets((64, 1, -1, 0, 0), 10, -10, 12, 80 + onu % 40)
+        return presets.threshold_word() | 1 << 30, presets.tap_word() | 1 << 62
+    presets = Presets((64, onu % 3 - 1, 0, 0, 0), 10, -10, 3, 20 + onu % 40)
+    return presets.threshold_word() | 1 << 31, presets.tap_word() | 1 << 63
+
+
+def cancel_run(plan, accesses, cycles, onus, los_count=0, dark=(), snapshots=()):
+    """plan: (cycle, onu, offset); accesses: (edge, address, data[, strobe]);
+    dark: (first, last) word ranges of zero input; snapshots: clk_div4 edges
+    after whose landings the memories are recorded"""
+    model = Rxdsp()
+    for address, value in ((ADDRESS_LOOP, 0x2222), (ADDRESS_LOS_COUNT, los_count)):
+        model.apb.write(address, value)
+    for onu in sorted(set(onus) | {FILLER}):
+        thresholds, taps = cancel_words(onu, False)
+        if onu == FILLER:
+            thresholds, taps = Presets((64, 0, 0, 0, 0), 10, -10, 1, 5).threshold_word(), 64
+        model.apb.write(WINDOW_THRESHOLDS + 4 * onu, thresholds)
+        model.apb.write(WINDOW_TAPS + 8 * onu, taps & 0xFFFFFFFF)
+        model.apb.write(WINDOW_TAPS + 8 * onu + 4, taps >> 32)
+        model.apb.write(WINDOW_STATISTICS + 8 * onu, 0)
+        model.apb.write(WINDOW_STATISTICS + 8 * onu + 4, 0)
+    words = [(20,) * LANES] * (4 * cycles)
+    for first, last in dark:
+        words[first:last] = [(0,) * LANES] * (last - first)
+    recorded = {}
+
+    def record(t, rxdsp):
+        if t % 4 == 0 and t // 4 in snapshots:
+            recorded[t // 4] = {name: list(rxdsp.memories[name].words)
+                                for name in ("taps", "thresholds")}
+
+    model.probes.append(record)
+    offered = []
+    for number, access in enumerate(accesses):
+        edge, address, data = access[:3]
+        strobe = access[3] if len(access) > 3 else 0xF
+        offered.append((edge, address, data, strobe, f"write {number}"))
+    model.run(plan, words, cycles, accesses=offered)
+    if not model.controller.idle():
+        raise SystemExit("check-cancel: a write-back is still open at the end")
+    return model, recorded
+
+
+def thresholds_write(edge, onu, strobe=0xF):
+    return (edge, WINDOW_THRESHOLDS + 4 * onu, cancel_words(onu, True)[0], strobe)
+
+
+def taps_writes(edge, onu):
+    """Low half one edge before the high half, which is the write taken"""
+    taps = cancel_words(onu, True)[1]
+    return [(edge - 1, WINDOW_TAPS + 8 * onu, taps & 0xFFFFFFFF),
+            (edge, WINDOW_TAPS + 8 * onu + 4, taps >> 32)]
+
+
+class CancelCheck:
+    def __init__(self):
+        self.scenarios = 0
+        self.checks = 0
+
+    def expect(self, scenario, what, actual, wanted):
+        self.checks += 1
+        if actual != wanted:
+            raise SystemExit(f"check-cancel: {scenario}: {what} is {actual!r}, expected {wanted!r}")
+
+    def memory(self, scenario, model, onu, thresholds, taps, at=None, recorded=None):
+        words = recorded[at] if at is not None else {
+            "thresholds": model.memories["thresholds"].words, "taps": model.memories["taps"].words}
+        when = f" at edge {at}" if at is not None else ""
+        if thresholds is not None:
+            self.expect(scenario, f"thresholds of ONU {onu}{when}",
+                        hex(words["thresholds"][onu]), hex(thresholds))
+        if taps is not None:
+            self.expect(scenario, f"taps of ONU {onu}{when}", hex(words["taps"][onu]), hex(taps))
+
+    def read(self, scenario, burst, onu, thresholds_apb, taps_apb):
+        thresholds, taps = cancel_words(onu, thresholds_apb)[0], cancel_words(onu, taps_apb)[1]
+        wanted = Presets.unpack(taps, thresholds, 5)
+        self.expect(scenario, f"presets of burst {burst.index + 1}", burst.presets, wanted)
+
+    def edges(self, scenario, model, plan):
+        for burst, (accepted, start, skip) in zip(model.controller.bursts, plan):
+            self.expect(scenario, f"burst {burst.index + 1} edges", (burst.accepted, burst.start, burst.skip),
+                        (accepted, start, skip))
+
+    def taken(self, scenario, model, number, edge):
+        access = model.controller.apb_writes[number]
+        self.expect(scenario, f"edge at which {access.tag} is taken", access.taken, edge)
+
+    def done(self, scenario):
+        self.scenarios += 1
+        print(f"check-cancel: {scenario}: as stated")
+
+
+def check_cancel():
+    check = CancelCheck()
+    onu, other = 160, 161
+    m_thresholds, m_taps = cancel_words(onu, False)
+    v_thresholds, v_taps = cancel_words(onu, True)
+    end_m_thresholds, end_m_taps = m_thresholds & THRESHOLDS_USED, m_taps & TAPS_USED
+    end_v_thresholds, end_v_taps = v_thresholds & THRESHOLDS_USED, v_taps & TAPS_USED
+
+    # Burst from A 10 and S 18, ended by the filler at S' 42. Its write-back
+    # is loaded at 45 and written at 46.
+    base = [(10, onu, 8), (22, FILLER, 20)]
+    base_edges = [(10, 18, False), (22, 42, False)]
+
+    def single_write(scenario, edge, thresholds, taps, read_apb, taken=None):
+        accesses = [thresholds_write(edge, onu)]
+        model, _ = cancel_run(base, accesses, 80, [onu])
+        check.edges(scenario, model, base_edges)
+        check.read(scenario, model.controller.bursts[0], onu, read_apb, False)
+        if taken is not None:
+            check.taken(scenario, model, 0, taken)
+        check.memory(scenario, model, onu, thresholds, taps)
+        return model
+
+    # No write
+    model, _ = cancel_run(base, [], 80, [onu])
+    check.edges("no write", model, base_edges)
+    check.memory("no write", model, onu, end_m_thresholds, end_m_taps)
+    check.done("no write")
+
+    # One thresholds write, from before A to the write-back load
+    for edge in (8, 9):
+        scenario = f"write taken before the preset read (edge {edge})"
+        single_write(scenario, edge, end_v_thresholds, end_m_taps, True, edge)
+        check.done(scenario)
+    scenario = "write meeting the preset read (offered at A 10)"
+    single_write(scenario, 10, v_thresholds, end_m_taps, False, 11)
+    check.done(scenario)
+    for edge in (11, 17):
+        scenario = f"write taken while pending (edge {edge})"
+        single_write(scenario, edge, v_thresholds, end_m_taps, False, edge)
+        check.done(scenario)
+    for edge in (18, 19, 41):
+        scenario = f"write taken while active (edge {edge})"
+        single_write(scenario, edge, v_thresholds, end_m_taps, False, edge)
+        check.done(scenario)
+    for edge in (42, 43, 44, 45):
+        scenario = f"write taken from the end up to the write-back load (edge {edge})"
+        single_write(scenario, edge, v_thresholds, end_m_taps, False, edge)
+        check.done(scenario)
+
+    # Meeting a queued write-back
+    scenario = "write meeting a queued write-back (offered at 46)"
+    single_write(scenario, 46, v_thresholds, end_m_taps, False, 47)
+    check.done(scenario)
+
+    # The other ONU's preset read at 46 holds the write-back off to 47, so the
+    # write offered at 46 is taken at 48.
+    scenario = "write meeting a write-back held off by a preset read"
+    plan = base + [(46, other, 20)]
+    model, recorded = cancel_run(plan, [thresholds_write(46, onu)], 90, [onu, other],
+                                 snapshots=(47, 48, 49))
+    check.edges(scenario, model, base_edges + [(46, 66, False)])
+    check.taken(scenario, model, 0, 48)
+    check.memory(scenario, model, onu, m_thresholds, None, 47, recorded)
+    check.memory(scenario, model, onu, end_m_thresholds, None, 48, recorded)
+    check.memory(scenario, model, onu, v_thresholds, end_m_taps, 49, recorded)
+    check.memory(scenario, model, onu, v_thresholds, end_m_taps)
+    check.done(scenario)
+
+    scenario = "write taken after the write-back"
+    model, recorded = cancel_run(base, [thresholds_write(50, onu)] + taps_writes(52, onu), 80, [onu],
+                                 snapshots=(49,))
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps, 49, recorded)
+    check.memory(scenario, model, onu, v_thresholds, v_taps)
+    check.done(scenario)
+
+    # Bursts of the ONU from A 10, 22 and 46, with write-backs loaded at 45,
+    # 69 and 93
+    skip_plan = [(10, onu, 8), (22, onu, 20), (46, onu, 20), (70, FILLER, 20)]
+    scenario = "second burst, write taken before the second announcement"
+    model, recorded = cancel_run(skip_plan, [thresholds_write(20, onu)], 130, [onu], snapshots=(50, 75))
+    check.edges(scenario, model, [(10, 18, False), (22, 42, False), (46, 66, True)])
+    check.read(scenario, model.controller.bursts[1], onu, True, False)
+    check.memory(scenario, model, onu, v_thresholds, end_m_taps, 50, recorded)
+    check.memory(scenario, model, onu, end_v_thresholds, end_m_taps, 75, recorded)
+    check.memory(scenario, model, onu, end_v_thresholds, end_m_taps)
+    check.done(scenario)
+
+    for edge in (22, 30):
+        scenario = f"second burst with the swap skipped, write taken at {edge} (A 22)"
+        model, recorded = cancel_run(skip_plan, [thresholds_write(edge, onu)], 130, [onu],
+                                     snapshots=(50, 75))
+        check.edges(scenario, model, [(10, 18, False), (22, 42, True), (46, 66, False)])
+        check.taken(scenario, model, 0, edge)
+        check.read(scenario, model.controller.bursts[2], onu, True, False)
+        check.memory(scenario, model, onu, v_thresholds, end_m_taps, 50, recorded)
+        check.memory(scenario, model, onu, v_thresholds, end_m_taps, 75, recorded)
+        check.memory(scenario, model, onu, end_v_thresholds, end_m_taps)
+        check.done(scenario)
+
+    scenario = "second burst with the swap skipped, taps write after the first write-back"
+    late_plan = [(10, onu, 8), (22, onu, 20), (60, onu, 20), (84, FILLER, 20)]
+    model, recorded = cancel_run(late_plan, taps_writes(52, onu), 140, [onu], snapshots=(50, 90))
+    check.edges(scenario, model, [(10, 18, False), (22, 42, True), (60, 80, False)])
+    check.read(scenario, model.controller.bursts[2], onu, False, True)
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps, 50, recorded)
+    check.memory(scenario, model, onu, end_m_thresholds, v_taps, 90, recorded)
+    check.memory(scenario, model, onu, end_m_thresholds, end_v_taps)
+    check.done(scenario)
+
+    scenario = "bursts of the ONU with no write"
+    model, _ = cancel_run(skip_plan, [], 130, [onu])
+    check.edges(scenario, model, [(10, 18, False), (22, 42, True), (46, 66, True)])
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps)
+    check.done(scenario)
+
+    # Another ONU's entry
+    scenario = "write to another ONU's entry"
+    accesses = [thresholds_write(20, other)] + taps_writes(30, other)
+    model, _ = cancel_run(base, accesses, 80, [onu, other])
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps)
+    check.memory(scenario, model, other, cancel_words(other, True)[0], cancel_words(other, True)[1])
+    check.done(scenario)
+
+    # Loss of signal from W(40) with LOS_COUNT 4, then the ONU again
+    dark = [(4 * 18 + 40, 4 * 18 + 140)]
+    loss_plan = [(10, onu, 8), (70, onu, 8), (82, FILLER, 20)]
+    model, _ = cancel_run(loss_plan, [], 130, [onu], los_count=4, dark=dark)
+    first = model.controller.bursts[0]
+    if first.end != "loss":
+        raise SystemExit("check-cancel: the loss-of-signal plan does not end the first burst by loss")
+    load = first.writeback_edge
+    check.edges("loss of signal, no write", model, [(10, 18, False), (70, 78, True)])
+    check.memory("loss of signal, no write", model, onu, end_m_thresholds, end_m_taps)
+    check.done("loss of signal, no write")
+
+    for edge in (20, load - 3, load):
+        scenario = f"burst ended by loss of signal, write taken at {edge} (load {load})"
+        model, recorded = cancel_run(loss_plan, [thresholds_write(edge, onu)], 130, [onu], los_count=4,
+                                     dark=dark, snapshots=(load + 4,))
+        check.edges(scenario, model, [(10, 18, False), (70, 78, False)])
+        check.read(scenario, model.controller.bursts[1], onu, True, False)
+        check.memory(scenario, model, onu, v_thresholds, end_m_taps, load + 4, recorded)
+        check.memory(scenario, model, onu, end_v_thresholds, end_m_taps)
+        check.done(scenario)
+
+    scenario = f"burst ended by loss of signal, taps write after its write-back (load {load})"
+    model, recorded = cancel_run(loss_plan, taps_writes(load + 8, onu), 130, [onu], los_count=4, dark=dark,
+                                 snapshots=(load + 4,))
+    check.edges(scenario, model, [(10, 18, False), (70, 78, False)])
+    check.read(scenario, model.controller.bursts[1], onu, False, True)
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps, load + 4, recorded)
+    check.memory(scenario, model, onu, end_m_thresholds, end_v_taps)
+    check.done(scenario)
+
+    # Writes that cancel one memory's write-back, or nothing
+    scenario = "each memory judged on its own, taps write"
+    model, _ = cancel_run(base, taps_writes(20, onu), 80, [onu])
+    check.memory(scenario, model, onu, end_m_thresholds, v_taps)
+    check.done(scenario)
+
+    scenario = "failed write and low-half write cancel nothing"
+    accesses = [thresholds_write(20, onu, strobe=0x7), (22, WINDOW_TAPS + 8 * onu, v_taps & 0xFFFFFFFF),
+                (24, WINDOW_TAPS + 8 * onu + 4, v_taps >> 32, 0x3)]
+    model, _ = cancel_run(base, accesses, 80, [onu])
+    check.memory(scenario, model, onu, end_m_thresholds, end_m_taps)
+    check.done(scenario)
+
+    # Preset read at S' + 4 meeting the ONU's queued write-back
+    forwarding_plan = [(10, onu, 8), (22, other, 20), (46, onu, 20), (70, FILLER, 20)]
+    forwarding_edges = [(10, 18, False), (22, 42, False), (46, 66, False), (70, 90, False)]
+    scenario = "preset read meeting a queued write-back"
+    model, _ = cancel_run(forwarding_plan, [], 120, [onu, other])
+    check.edges(scenario, model, forwarding_edges)
+    check.expect(scenario, "forwarded", model.controller.bursts[2].forwarded, True)
+    check.read(scenario, model.controller.bursts[2], onu, False, False)
+    check.done(scenario)
+
+    scenario = "preset read meeting a write-back whose thresholds part is cancelled"
+    model, _ = cancel_run(forwarding_plan, [thresholds_write(20, onu)], 120, [onu, other])
+    check.read(scenario, model.controller.bursts[2], onu, True, False)
+    check.memory(scenario, model, onu, end_v_thresholds, end_m_taps)
+    check.done(scenario)
+
+    # Later preset read of the ONU
+    scenario = "later preset read of the ONU"
+    later_plan = [(10, onu, 8), (22, other, 20), (50, onu, 8), (62, FILLER, 20)]
+    accesses = [thresholds_write(20, onu)] + taps_writes(30, onu)
+    model, recorded = cancel_run(later_plan, accesses, 110, [onu, other], snapshots=(49,))
+    check.memory(scenario, model, onu, v_thresholds, v_taps, 49, recorded)
+    check.read(scenario, model.controller.bursts[2], onu, True, True)
+    check.memory(scenario, model, onu, end_v_thresholds, end_v_taps)
+    check.done(scenario)
+
+    print(f"check-cancel: {check.scenarios} scenarios, {check.checks} checks passed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--check-cancel", action="store_true",
+                        help="check the cancelled write-back over the cases of APB writes to presets "
+                             "in flight, and write no case")
     arguments = parser.parse_args()
+
+    if arguments.check_cancel:
+        check_cancel()
+        return
 
     for name in arguments.cases:
         case = CASES[name]()

@@ -6,6 +6,11 @@ from dataclasses import dataclass, field
 
 LANES = 20
 ONUS = 256
+PRESET_MEMORIES = ("taps", "thresholds")
+
+# A cancelled part of a write-back is marked as landed long ago, so that it is
+# never written, forwarded or waited for.
+CANCELLED = -(1 << 40)
 
 ADDRESS_ID         = 0x0000
 ADDRESS_STATUS     = 0x0004
@@ -102,6 +107,7 @@ class Burst:
     length: int = None
     writeback_edge: int = None
     end_values: Presets = None
+    cancel: dict = None
 
 
 @dataclass(frozen=True)
@@ -141,6 +147,19 @@ class WriteBack:
     length: int
     loaded: int
     landed: dict = field(default_factory=dict)
+    cancelled: tuple = ()
+
+
+@dataclass
+class ApbWrite:
+    """Memory write offered by the register file during a run"""
+    tag: str
+    offered: int
+    name: str             # None for the low half of a taps word
+    onu: int
+    value: int
+    failed: bool = False  # completed with PSLVERR
+    taken: int = None
 
 
 # ============================================================================
@@ -229,8 +248,8 @@ class RegisterFile(Unit):
 
 
 class Apb:
-    """APB view of the register file and the per-ONU windows, used only while
-    no burst is active or pending"""
+    """APB view of the register file and the per-ONU windows. write and read
+    are used while no burst is active or pending, and offer during a run"""
 
     def __init__(self, registers, memories, controller):
         self.registers = registers
@@ -286,6 +305,22 @@ class Apb:
             raise ApbError(f"write to read-only {address:#06x}")
         else:
             raise ApbError(f"unmapped address {address:#06x}")
+
+    def offer(self, k, address, data, strobe=0xF, tag=""):
+        """Memory write offered at clk_div4 edge k. The low half of a taps
+        word fills the write holding register at once, and the controller
+        takes the others when their memory is free"""
+        data &= 0xFFFFFFFF
+        memory, onu, stride = self.window(address)
+        if memory is None or address & 3:
+            raise ModelCorner(f"only memory windows are written during a run ({address:#06x})")
+        if strobe != 0xF:
+            return ApbWrite(tag, k, memory.name, onu, 0, failed=True)
+        if stride == 8 and not address & 4:
+            self.write_holding = data
+            return ApbWrite(tag, k, None, onu, data)
+        value = data << 32 | self.write_holding if stride == 8 else data
+        return ApbWrite(tag, k, memory.name, onu, value)
 
     def read(self, address):
         registers = self.registers
@@ -622,6 +657,11 @@ class BurstController(Unit):
         self.fe_phase = 0
         self.forwards = 0
         self.edge = 0
+        self.apb_queue = []
+        self.apb_writes = []
+        self.taken = []
+        self.cancel_pending = dict.fromkeys(PRESET_MEMORIES, False)
+        self.cancel_active = dict.fromkeys(PRESET_MEMORIES, False)
 
     def running(self):
         active = self.active
@@ -631,8 +671,10 @@ class BurstController(Unit):
         latest = self.latest
         return int(latest is not None and latest.start > self.edge)
 
-    def clock_div4(self, k, announcement):
+    def clock_div4(self, k, announcement, offered=()):
         self.load(edge=k)
+        self.apb_writes.extend(offered)
+        self.load(apb_queue=self.apb_queue + list(offered))
         self.handshake(k, announcement)
         self.preset_load(k)
         self.arbitrate(k)
@@ -660,8 +702,10 @@ class BurstController(Unit):
         late = effective < 5
         start = k + 5 if late else k + effective
         active_onu = self.active.onu if self.active is not None else None
+        # a set active cancel flag keeps the swap
+        stale = any(self.cancel_active.values())
         burst = Burst(len(self.bursts), onu, offset, presented, k, start, self.wait, late,
-                      skip=(onu == active_onu))
+                      skip=(onu == active_onu and not stale))
         self.load(bursts=self.bursts + [burst], latest=burst, ready=0, wait=0)
         if late:
             registers.load(late_start=1)
@@ -710,6 +754,21 @@ class BurstController(Unit):
         due = list(self.writeback_due)
         starting = latest is not None and k == latest.start
 
+        # writes taken at this edge and the cancel flags
+        hits = {}
+        for name, onu in self.taken:
+            if name in PRESET_MEMORIES:
+                hits.setdefault(onu, set()).add(name)
+        pending_flags = dict(self.cancel_pending)
+        active_flags = dict(self.cancel_active)
+
+        def flags(base, onu):
+            return {name: base[name] or name in hits.get(onu, ()) for name in PRESET_MEMORIES}
+
+        # ending flags of bursts that ended before this edge
+        for _, burst in self.writeback_due:
+            burst.cancel = flags(burst.cancel, burst.onu)
+
         # loss of signal, registered once per burst
         event = self.slicer.los_event
         if self.slicer.los_flag and event is not None and event[0].end is None:
@@ -722,6 +781,7 @@ class BurstController(Unit):
                                   f"after the next burst's switch")
             burst.end = "loss"
             burst.length = event[1] // 4 + 1
+            burst.cancel = flags(active_flags, burst.onu)
             due.append((k + 3, burst))
 
         # end at the next start
@@ -729,8 +789,19 @@ class BurstController(Unit):
             if active is not None and active.end is None:
                 active.end = "next"
                 active.length = latest.start - active.start
+                active.cancel = flags(active_flags, active.onu)
                 due.append((k + 3, active))
+            active_flags = flags(active_flags if latest.skip else pending_flags, latest.onu)
             self.load(active=latest)
+        elif active is not None:
+            active_flags = flags(active_flags, active.onu)
+
+        # pending flags
+        if latest is not None and k == latest.accepted + 1:
+            pending_flags = flags(dict.fromkeys(PRESET_MEMORIES, False), latest.onu)
+        elif latest is not None and latest.accepted + 1 < k < latest.start:
+            pending_flags = flags(pending_flags, latest.onu)
+        self.load(cancel_pending=pending_flags, cancel_active=active_flags)
 
         # write-back register
         ready = [entry for entry in due if entry[0] == k]
@@ -752,8 +823,10 @@ class BurstController(Unit):
                              adapt.end_gain, adapt.end_phase)
         burst.writeback_edge = k
         burst.end_values = values
+        cancelled = tuple(name for name in PRESET_MEMORIES if burst.cancel and burst.cancel[name])
         return WriteBack(burst.onu, values, 1, int(burst.late), int(burst.end == "loss"),
-                         burst.length, k)
+                         burst.length, k, landed=dict.fromkeys(cancelled, CANCELLED),
+                         cancelled=cancelled)
 
     # ------------------------------------------------------------------------
     # Memory arbitration
@@ -790,7 +863,34 @@ class BurstController(Unit):
             writeback.landed = landed
             if len(landed) == 3:
                 self.load(writeback=None)
-        self.load(landings=landings)
+
+        # APB writes, one at a time in order
+        taken = []
+        queue = []
+        for access in self._next.get("apb_queue", self.apb_queue):
+            if queue or taken:
+                queue.append(access)
+            elif access.failed or access.name is None:
+                continue
+            elif self.apb_memory_busy(k, access.name, claimed):
+                queue.append(access)
+            else:
+                access.taken = k
+                landings.append((k + 1, access.name, access.onu, access.value))
+                taken.append((access.name, access.onu))
+        self.taken = taken
+        self.load(apb_queue=queue, landings=landings)
+
+    def apb_memory_busy(self, k, name, claimed):
+        """Memory held by the preset read or by a queued write-back"""
+        if name in claimed:
+            return True
+        writeback = self.writeback
+        if writeback is not None and writeback.landed.get(name, k + 1) > k:
+            return True
+        if name == "statistics":
+            return k <= self._next.get("statistics_busy", self.statistics_busy)
+        return False
 
     def statistics_word(self, writeback):
         word = self.memories["statistics"].read(writeback.onu)
@@ -887,11 +987,16 @@ class Rxdsp:
                       self.controller, self.framer, self.registers)
         self.probes = []
 
-    def run(self, announcements, words, cycles, lead_in=5):
+    def run(self, announcements, words, cycles, lead_in=5, accesses=()):
         """announcements: (cycle, onu, offset); words: 4 * cycles words of
-        20 samples. Returns one (fr, fe) pair per clk_div4 cycle"""
+        20 samples; accesses: memory writes (edge, address, data, strobe, tag)
+        offered at clk_div4 edges, in order. Returns one (fr, fe) pair per
+        clk_div4 cycle"""
         outputs = []
         queue = list(announcements)
+        offers = {}
+        for edge, address, data, strobe, tag in accesses:
+            offers.setdefault(edge, []).append((address, data, strobe, tag))
         zero = (0,) * LANES
         words = [tuple(int(sample) for sample in word) for word in words]
 
@@ -906,7 +1011,8 @@ class Rxdsp:
             self.framer.clock_rx(t)
             if t % 4 == 0:
                 k = t // 4
-                self.controller.clock_div4(k, self.mac(k, queue))
+                offered = [self.apb.offer(k, *access) for access in offers.get(k, ())]
+                self.controller.clock_div4(k, self.mac(k, queue), offered)
 
             for probe in self.probes:
                 probe(t, self)
