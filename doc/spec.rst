@@ -887,9 +887,19 @@ wire layer setting (M5) and non-default rule (root only). The cluster size of
 against 4 to 5 on clk_rx. The divider flops sit beside the clk_rx root and
 are clocked from the root net, so no part of the clk_rx tree lies in the
 divided clocks. The SRAM clock pins are taken off before the tree is built
-and are then fed each from a buffer beside the pin, driven from the net
-above the nearest register leaf of its own clock. The fe_clk pin is fed
-from the first two levels of the clk_div4 tree.
+and each is then fed from a buffer beside the pin. Once the crossing flops
+have their delays, that buffer's feed is chosen by timing among the tree
+nets above the leaves of the SRAM's input registers, through a second
+buffer beside the feed's driver so that the feed takes one pin, and the
+pin leads the earliest input register by 25 ps at SS on the placement
+estimate where the tree allows it. The fe_clk pin is fed from the first two
+levels of the clk_div4 tree.
+
+In shift, scan_clk reaches each divided clock mux through a chain of
+buffers that puts the mux as far behind the clk_rx mux as the divider does
+in func, and the pclk mux through a chain that brings the mean pclk flop
+arrival to that of the clk_div4 flops. The paths between trees therefore
+keep their functional skew in shift.
 
 The divider path (flop, inverter, root buffer and clock mux) and every
 buffer of the divided trees are SLVT, so that the divided clocks, which
@@ -937,8 +947,13 @@ at 3 mW each.
 
 Flops are mapped to DFFHQN (DFFLQN for the falling-edge sample registers)
 and swapped for SDFH (SDFL) after the floorplan, then stitched by location
-after global placement into 32 chains. No chain mixes clock domains, none
-ends on a synchronizer's first stage, and each holds at most 300 flops.
+after global placement into 32 chains. Once the clock tree is built, the
+chains of each domain are restitched from whole leaves of the tree. The
+leaves are taken in falling order of clock arrival, and each goes to the
+chain with the most room left, so that most links stay on one leaf and the
+others step to an earlier leaf. Each domain keeps its number of chains and
+their lengths. No chain mixes clock domains, none ends on a synchronizer's
+first stage, and each holds at most 300 flops.
 scan_out is gated by test_mode, so it is 0 in func. Cells are LVT first, so
 flops and clock buffers are LVT. RVT and SLVT are also allowed, with SLVT at
 most 35% of cells.

@@ -233,12 +233,15 @@ if {![info exists ::tree_pins]} {
 
 } else {
     # ------------------------------------------------------------------------
-    # Divider, SRAM and forwarded-clock pins
+    # Divider and forwarded-clock pins
     # ------------------------------------------------------------------------
-    # The dividers go back on the clk_rx root net. An SRAM joins the nearest
-    # leaf net that clocks registers of its own clock. fr_clk and fe_clk join
+    # The dividers go back on the clk_rx root net. fr_clk and fe_clk join
     # the nearest net of the first two levels below the root buffer, so the
-    # ports lead the fr_ and fe_ registers.
+    # ports lead the fr_ and fe_ registers. An SRAM gets a tree buffer beside
+    # its clock pin, fed for now from the net above the nearest leaf of its
+    # clock. Its feed is chosen once the crossing balance has moved its
+    # input registers (cts_sram.tcl).
+    set ::sram_pins {}
     foreach entry $::tree_pins {
         lassign $entry kind iterm root_name
         set root [$block findNet $root_name]
@@ -257,15 +260,13 @@ if {![info exists ::tree_pins]} {
         if {![llength $candidates]} { error "cts: no $kind net below $root_name" }
         set net [nearest_net $candidates $iterm]
 
-        # An SRAM clock pin loads a leaf more than a flop and would be
-        # reached late, so it gets a tree buffer beside the pin, fed from
-        # the net above its leaf. A forwarded clock gets one beside the
-        # driver of its branch, which keeps the wire to the port off the
-        # trunk.
+        # A forwarded clock gets a tree buffer beside the driver of its
+        # branch, which keeps the wire to the port off the trunk.
         if {$kind eq "ram"} {
             set box [$iterm getBBox]
             set net [branch [[[driver_of $net] findITerm A] getNet] $iterm [$box xMin] [$box yMin]]
-        } elseif {$kind eq "forward"} {
+            lappend ::sram_pins [list $iterm $root_name]
+        } else {
             lassign [[driver_of $net] getLocation] x y
             set net [branch $net $iterm $x [expr {$y - 270}]]
         }
@@ -315,6 +316,17 @@ if {![info exists ::tree_pins]} {
     # Crossing flops
     # ------------------------------------------------------------------------
     source [file join [file dirname [info script]] cts_balance.tcl]
+
+    # ------------------------------------------------------------------------
+    # SRAM clock pins, scan clock and scan order
+    # ------------------------------------------------------------------------
+    # Each reads the balanced tree's arrivals.
+    source [file join [file dirname [info script]] cts_sram.tcl]
+    source [file join [file dirname [info script]] cts_scan_clock.tcl]
+    detailed_placement
+    estimate_parasitics -placement
+    source [file join [file dirname [info script]] scan_order.tcl]
+    estimate_parasitics -placement
 
     puts "cts: before repair"
     report_worst_slack -max -digits 1

@@ -149,7 +149,7 @@ routed-picture:
 .PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt final views
 
 BACKEND_CORES := 12
-CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
+CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl flow/cts_sram.tcl flow/cts_scan_clock.tcl flow/scan_order.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
 HOLD_INPUTS   = flow/backend.mk flow/hold.tcl
 GRT_INPUTS    = flow/backend.mk flow/route.tcl
 ROUTE_INPUTS  = flow/backend.mk

@@ -7,12 +7,15 @@ DESIGN_JSON  ?= design.json
 FLOW_RESULTS ?= $(CURDIR)/build/flow/results/asap7/rxdsp/base
 
 CHECKS_BUILD   := build/owndev
-CHECKS_CORES   := 4
+CHECKS_CORES   ?= 4
 REPORT_DB      ?= $(FLOW_RESULTS)/6_final.odb
 REPORT_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
 REPORT_SDC     ?= constraints/rxdsp_func.sdc
 REPORT_EARLY   ?= 0
 REPORT_CORNERS := slow fast
+HOLD_SDC       ?= constraints/rxdsp_flow.sdc
+HOLD_SPEF      ?=
+HOLD_MARGIN    ?= 10
 
 # One openroad session with the platform loaded and one corner at most
 CHECKS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -226,3 +229,27 @@ setup-classes:
 	    $(CHECKS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/setup_classes.tcl RUN_LOG_NAME_STEM=setup_classes \
 	    > $(CHECKS_BUILD)/setup_classes.log 2>&1; status=$$?; \
 	sed -n '/^setup_classes: /,$$p' $(CHECKS_BUILD)/setup_classes.log; exit $$status
+
+# Hold endpoints below the margin and the worst path of each class, at FF.
+# Before hold repair the flow's SDC gives both modes in one session.
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(CHECKS_BUILD)
+	@REPORT_DB=$(abspath $(REPORT_DB)) REPORT_SPEF=$(if $(HOLD_SPEF),$(abspath $(HOLD_SPEF))) \
+	    REPORT_SDC=$(HOLD_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    $(CHECKS_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	    > $(CHECKS_BUILD)/hold_classes.log 2>&1; status=$$?; \
+	sed -n '/^hold_classes: /,$$p' $(CHECKS_BUILD)/hold_classes.log; exit $$status
+
+# Port group slacks and forwarded-clock latencies for the integration notes
+.PHONY: port-report
+
+port-report:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	    $(REPORT_INPUTS) REPORT_SDC=$(REPORT_SDC) \
+	        $(CHECKS_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/port_report.tcl \
+	        RUN_LOG_NAME_STEM=port_report_$$corner > $(CHECKS_BUILD)/port_report_$$corner.log 2>&1 || status=1; \
+	    sed -n '/^port_report: /,$$p' $(CHECKS_BUILD)/port_report_$$corner.log; \
+	done; exit $$status
