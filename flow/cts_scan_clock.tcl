@@ -108,7 +108,7 @@ foreach {clock mux} $muxes {
             set feed [$input getNet]
             set name [string map {. _} $mux]_scan_delay_$count
             set cell [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
             $input disconnect
             [$cell findITerm A] connect $feed
