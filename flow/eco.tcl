@@ -45,9 +45,61 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Long nets near the transition limit
+# The last session routes every net again, which lengthens some. In the
+# first session a net whose transition at a load reads over 85% of the
+# kit's 320 ps limit on the routed wires is split, so that a buffer at the
+# centre of its farther half of loads drives them. In run 19 a placement
+# buffer's 68-load net came out of the new route 6 to 9 ps over the limit
+# at FF, which repair_design, working on wire-load estimates here, did not
+# see.
+if {$::env(ECO_ROUTE) eq "0"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set_max_transition 272 [current_design]
+    tee -quiet -variable slews { report_check_types -max_slew -violators }
+    set split_nets {}
+    foreach line [split $slews "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -of_objects $pin]
+        if {[get_full_name $net] ni $split_nets} { lappend split_nets [get_full_name $net] }
+    }
+    set index 0
+    foreach name [lsort $split_nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
+        }
+        if {[llength $loads] < 4} continue
+        set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach item $far {
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        set x [expr {$sum_x / double([llength $far]) / $dbu}]
+        set y [expr {$sum_y / double([llength $far]) / $dbu}]
+        insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -load_pins [get_pins [lmap item $far {lindex $item 3}]] \
+            -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index -location [list $x $y]
+        puts [format "eco: %s split, %d of %d loads behind eco_slew_buffer_%d" $name [llength $far] [llength $loads] $index]
+        incr index
+    }
+    set_max_transition 320 [current_design]
+}
+
 # Slew and capacitance first. The scan enable of the dividers, moved to the
-# clock root before the tree, is the only net known to need it.
-repair_design -slew_margin 10 -cap_margin 10
+# clock root before the tree, needs it. The margin is 20% because the last
+# session routes every net again: in run 19 a placement buffer's 68-load net
+# passed this repair at FF with a 10% margin and came out of the new route
+# 6 to 9 ps over the 320 ps limit.
+repair_design -slew_margin 20 -cap_margin 10
 
 if {$repair eq "hold"} {
     # The flow bars every *xp* cell, the kit's hold buffers among them.

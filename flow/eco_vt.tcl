@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_vt.tcl  Slower launch cells for hold misses left after routing
+# eco_vt.tcl  Vt swaps for hold and slew misses left after routing
 # ============================================================================
 # The ECO routes the design again after its last hold repair, so a few hold
 # misses of a picosecond or so can remain. Each is mended by swapping the
@@ -42,6 +42,27 @@ foreach sdc [list $::env(ECO_SDC)] {
     }
     puts "eco_vt: [file tail $sdc]"
     report_worst_slack -min -digits 1
+
+    # The final route can leave a transition a few picoseconds over the
+    # fast corner's limit on the long net of a placement buffer (run 19:
+    # 11 pins, up to 9 ps over). The driver is swapped for its twin one Vt
+    # lower, which has the same footprint, before hold is judged.
+    tee -quiet -variable slews { report_check_types -max_slew -violators }
+    foreach line [split $slews "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] in $swapped || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+        if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin] && ![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin]} continue
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+        puts [format "eco_vt: %s %s to %s, slew %s ps at %s (limit %s ps)" [$inst getName] $master $twin $slew $name $limit]
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        lappend swapped [$inst getName]
+    }
 
     # A swap changes the slack of its neighbours, so the search is repeated
     # until a round swaps nothing.
@@ -94,5 +115,5 @@ foreach sdc [list $::env(ECO_SDC)] {
     report_checks -path_delay min -digits 1 -format end
 }
 
-puts "eco_vt: [llength $swapped] cells swapped to RVT"
+puts "eco_vt: [llength $swapped] cells swapped"
 write_db $::env(ECO_OUT)
