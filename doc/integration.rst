@@ -12,17 +12,16 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. The hand-off is release 1.2, a
-functional ECO on release 1.1 that section 9 describes. Release 1.1's
-two release builds (runs 15 and 16) were made from commit 21df5ca (flow of
-commit c91c4c6, RTL of commit 64ed9c1) in two fresh clones and gave the
-same database, and the views committed from run 14 of the same flow. Every
-figure in this document is marked with the run that gave it. Release 1.1
-changed the clock-root order, the scan order at equal locations and the M5
-straps of the three west columns against run 11, but not the pins, the
-keep-out or the M9 straps, so the pin map, keep-out and M9 figures read on
-run 9 still describe them. The forwarded-clock latencies and port slacks of
-sections 4 and 5 were measured on run 11 and not again.
+The block is one flat ASAP7 hard macro. Release 1.3 is a full-layer
+revision whose RTL carries the release 1.2 change (section 9). It was built
+and signed off as run 19 in the working checkout from commit 80d7ebd, and
+its views are those in views/. The release build of release 1.3 from a
+fresh clone has not been run, so release 1.2 (commit 0941560, one ``make
+signoff`` in a fresh clone) stays the release that such a build has
+confirmed. Every figure in this document is marked with the run that gave
+it. Release 1.3 keeps the pins, the outline, the keep-out and the supply
+straps of release 1.1, so the pin map, keep-out and M9 figures read on run
+9 still describe them.
 
 2 Hand-off views
 ================
@@ -169,13 +168,13 @@ the block pin and a difference between the clock and data wires comes
 straight out of them.
 
 The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
-early path with 5% OCV, is given below.
+early path with 5% OCV, is given below (``make port-report``).
 
 =========  ===================  ===================
-Pin        Run 11, SS           Run 11, FF
+Pin        Run 19, SS           Run 19, FF
 =========  ===================  ===================
-fr_clk     279 ps               169 ps
-fe_clk     346 ps               224 ps
+fr_clk     238 ps               145 ps
+fe_clk     306 ps               202 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -188,38 +187,42 @@ The budgets below are those of the functional constraints and the sign-off
 limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
-block's port registers, which was 131 ps after the pclk pin edge at SS in
-run 11. The slack columns give the worst slack of each group in run 11,
-setup at SS and hold at FF, with extracted parasitics and 5% OCV.
+block's port registers, which was 134 ps after the pclk pin edge at SS in
+run 19. The slack columns give the worst slack of each group in run 19,
+setup at SS and hold at FF, with extracted parasitics and 5% OCV
+(``make port-report``).
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 11      run 11
+                                                    run 19      run 19
                                                     (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    256.5       235.5
+rx_sample       clk_rx    pin    arrives 0.03 to    255.8       238.3
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1403.3      75.4
+fe_phase,       fe_clk    pin    output 1.45, hold  1406.8      71.2
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1047.6      28.8
+fr_data and     fr_clk    pin    output 1.6, hold   1099.8      10.0
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  744.3       35.9
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  515.9       29.6
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1448.9      89.9
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1329.2      132.4
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4713.3      8.7
-apb outputs     pclk      mean   output 4.5, hold   4892.2      89.5
+apb inputs      pclk      mean   input 4.5, min 0   4626.7      32.5
+apb outputs     pclk      mean   output 4.5, hold   5035.9      50.6
                                  0
-rst_n           async            one clk_rx period  748.7       cut
+rst_n           async            one clk_rx period  746.0       cut
                                  to the first
                                  synchronizer
-presetn         async            one pclk period    9940.7      cut
+presetn         async            one pclk period    9945.3      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 11 routed
-database and sign-off parasitics, with the functional constraints, and
-were not measured again on the release 1.1 build.
+The slack figures were measured with OpenROAD on the run 19 routed
+database and its extraction, with the functional constraints. The setup
+slack of the ``mac_`` inputs fell from 744.3 ps (run 11) to 515.9 ps. Part
+of that comes from the release 1.2 change, under which those inputs also
+reach the write-back cancel flags through the skip compare and the APB
+grant, and the rest was not traced.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -299,12 +302,17 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
                                 clk_rx and pclk reach no register.
 ==========  =========  =======  ==============================================
 
-In test mode the clock gates are forced open. The 32 chains hold 6,427 scan
-flops in run 11, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
-and the others 185 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
-chain mixes clock domains. Chains 10, 14, 22, 26 and 28 invert the shifted
-data once. The shift simulation of run 11 passed through all 32 chains of the
-final netlist in 1,160 scan_clk cycles.
+In test mode the clock gates are forced open. The 32 chains hold 6,433 scan
+flops in run 19, at most 216 to a chain (chain 4 holds 92, chain 0 holds 120,
+and the others 186 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
+chain mixes clock domains. Chains 14, 17, 19, 22, 25, 26, 28, 29 and 31
+invert the shifted data once. The shift simulation of run 19 passed through
+all 32 chains of the final netlist in 1,160 scan_clk cycles.
+
+In shift, scan_clk reaches the clk_div2 and clk_div4 trees through seven
+buffers each and the pclk tree through twelve, about 134 and 232 ps at SS,
+so that the paths between the trees keep their functional skew. The pclk
+flops then see scan_clk at about the clk_div4 flops' mean arrival.
 
 Only the shift is specified and timed. No capture cycle is constrained, so
 the chip's test program must not rely on a timed capture.
@@ -317,7 +325,7 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 15 (mW)
+Group                    Run 19 (mW)
 =======================  ============
 clock tree               4.4
 sequential               10.6
@@ -327,16 +335,16 @@ total, one copy          61.0
 total, eight copies      488
 =======================  ============
 
-The static IR drop of run 15, with an ideal supply at every M9 pin, is given
+The static IR drop of run 19, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
-=====  ==================  ================================  ======================
-Rail   Worst drop, run 15  Place                             Left of 3% for the top
-=====  ==================  ================================  ======================
-VDD    1.58% (11.0 mV)     clk_rx leaf buffer, (49.8, 36.5)  1.42%
-VSS    1.38% (9.7 mV)      clk_rx leaf buffer, (49.8, 36.2)  1.62%
-=====  ==================  ================================  ======================
+=====  ==================  ===================================  ======================
+Rail   Worst drop, run 19  Place                                Left of 3% for the top
+=====  ==================  ===================================  ======================
+VDD    1.61% (11.3 mV)     placement buffer, (72.7, 105.6)      1.39%
+VSS    1.45% (10.2 mV)     clk_rx leaf buffer, (42.0, 83.2)     1.55%
+=====  ==================  ===================================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
 block pins must stay within the share left in the last column when the chip
@@ -359,47 +367,30 @@ computed with all 25 fed. The block fills its core with its own M8 straps at
 the same 10.8 um pitch, so the top must route no M8 over the block and join
 its M8 mesh to the M9 straps outside the outline.
 
-9 Release 1.2
-=============
+9 Releases
+==========
 
-Release 1.2 is release 1.1 with one functional ECO in the burst controller
-(section 5.7 of the Chaffinch-RXDSP Specification). The views of both
-releases are listed below.
+Release 1.3 takes the release 1.2 change into the RTL and rebuilds the
+block from synthesis, so its database, netlist and views are new. Pins,
+outline, keep-out, supply straps and the LEF are those of release 1.1 and
+1.2. The views of the three releases are listed below.
 
-=================  ==========================  ==============================
-View               Release 1.1                 Release 1.2
-=================  ==========================  ==============================
-LEF                views/rxdsp.lef             views/eco1/rxdsp.lef
-Liberty, SS        views/rxdsp_slow.lib        views/eco1/rxdsp_slow.lib
-Liberty, FF        views/rxdsp_fast.lib        views/eco1/rxdsp_fast.lib
-GDS, netlist,      ``make views``, in          ``make eco-signoff``, in
-SPEF, SDC          build/views                 build/eco1/views
-=================  ==========================  ==============================
+=================  =============================  ============================
+Release            Built from                     Views
+=================  =============================  ============================
+1.1                commit 21df5ca, ``make         views/ at commit 21df5ca
+                   signoff``
+1.2                commit 0941560, ``make         views/eco1/ at commit
+                   signoff`` (release 1.1, then   0941560
+                   the ECO)
+1.3                commit 80d7ebd (run 19)        views/
+=================  =============================  ============================
 
-The ECO added 89 cells in free sites beside the burst controller and moved
-no cell. Pins, outline, keep-out, supply straps and every start cell's place
-are those of release 1.1, and the two LEF files differ only in their title
-line. The SDC files are unchanged. In the Liberty views most arcs moved by
-less than a picosecond. The setup arcs of mac_ann_valid and mac_ann_onu
-against fr_clk grew by 133 to 153 ps at SS (to 855.8 ps at most) and by 67
-to 76 ps at FF, because those inputs now also reach the cancel flags
-through the skip compare and the APB grant. They stay under the worst
-``mac_`` setup arc, 873.8 ps at SS and 445.5 ps at FF, which is that of
-release 1.1. A chip top built on the release 1.1 abstract needs no change
-of floorplan, power grid or pin routing, only the new views and the new GDS
-and netlist.
-Release 1.2 was measured on run 17, with worst setup +17.5 ps (func, SS)
-and worst hold +1.94 ps (FF), against +18.0 and +2.46 ps in release 1.1.
-Run 18, the release build from a fresh clone, gave the same databases and
-views.
-
-Firmware sees the outcomes below change. No register, address or reset
-value changed, and the ID register reads as in release 1.1, so firmware
-cannot tell the two releases apart from the block.
+For firmware, release 1.3 behaves as release 1.2, listed below.
 
 - An APB write to an ONU's taps or thresholds entry, taken after the
-  preset read of that ONU's burst in flight, is no longer overwritten by
-  the burst's write-back. The memory keeps the written value.
+  preset read of that ONU's burst in flight, is not overwritten by the
+  burst's write-back. The memory keeps the written value.
 - The next announcement of that ONU reads presets even when the ONU owns
   the active values, so the written value reaches the next burst of the
   ONU.
@@ -411,13 +402,19 @@ cannot tell the two releases apart from the block.
 - The statistics are written back as before.
 
 Section 3.1 of the Chaffinch-RXDSP Interface gives the outcome of every
-case. The release 1.2 specification and interface are the patched copies
-that ``make eco-src`` writes to build/eco1/src/doc.
+case. No register, address or reset value changed, and the ID register
+reads as in release 1.1.
+
+For the chip top, the release 1.3 views replace those of release 1.2 with
+no change of floorplan, power grid or pin routing. Release 1.3 was
+measured on run 19, with worst setup +9.1 ps (func, SS) and worst hold
++2.97 ps (FF), against +17.5 and +1.94 ps in release 1.2, and holds 1,456
+hold buffers against 2,175.
 
 10 Caveats
 ==========
 
-The following limits apply to the release 1.1 and release 1.2 views.
+The following limits apply to the views of every release.
 
 - The SRAM timing views are typical-only, so paths through the SRAMs carry a
   10% derate instead of corner data, and the SRAM power and every drop

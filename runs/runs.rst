@@ -33,6 +33,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 16   21df5ca     GDS, sign-off    +18.0     0         +2.46      0         0       49,870  7,075.0
 17   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 18   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
+19   80d7ebd     GDS, sign-off    +9.1      0         +2.97      0         0       49,229  7,018.3
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -63,5 +64,12 @@ the working checkout on a copy of run 15's build folder, and run 18 in a
 fresh clone that first rebuilt release 1.1, equal to run 15 at every stage.
 Their global route was incremental and reports no overflow, and their DRC
 column counts the router's markers after the ECO's detailed route.
+
+Run 19 is the first build of release 1.3, the release 1.2 RTL with the
+hold buffers cut at their causes, made in the working checkout on the
+placement of its own synthesis. Its tree-stage trials and the three ECO
+passes that led to the committed flow are in "Run 19: Hold Buffers at
+Their Causes, Release 1.2 RTL", and its figures are those of the last
+pass.
 
 The run records are in this folder, one per run.
