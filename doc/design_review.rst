@@ -153,3 +153,55 @@ R3-3   low       Section 5.2 said that the ending   Both texts now follow sectio
                  after a write-back returns it.
                  After a cancel both are wrong.
 =====  ========  =================================  ===============================  ==============================
+
+1.4 Release 1.3 clock-tree and scan changes
+-------------------------------------------
+
+The release 1.3 changes to the SRAM clock feeds, the scan_clk path into
+the clock muxes and the scan order (specification sections 9 and 10) were
+reviewed against the requirements, the specification and the scripts, and
+checked on the run 19 database. The rows are listed below. Scan shift, the
+skew and insertion limits with the SRAM clock pins counted as sinks, and
+the functional clocks behind the scan_clk delay chains held.
+
+=====  ========  =================================  ===============================  ==============================
+Row    Severity  Failing case                       Fix                              Covered by
+=====  ========  =================================  ===============================  ==============================
+R4-1   medium    A divider flop has the latest      Open. The divider flops should   run 19 record, section 7
+                 clk_rx leaf in arrival order and   stay out of the restitch, and
+                 ends chain 27 (clk_div2) or 13     each scan_out gate should move
+                 (clk_div4), so its QN drives the   beside its chain's new last
+                 scan_out gate over a long wire     flop. The flow of release 1.3
+                 (16.2 fF on the clk_div2 divider   (run 19) has the fault.
+                 net in run 19) around the buffer
+                 that keeps the divider on its
+                 root inverter alone. clk_div2
+                 reaches its sinks about 13 ps
+                 later than the crossing balance
+                 planned.
+R4-2   medium    The SRAM feed is meant to lead     Open, in signoff/pending         hold-buffers, run 19 record
+                 the input registers, but for the   (hold_buffers_sram). A feed
+                 four capture banks and both eye    above the early branches or a
+                 memories no candidate feed         faster SRAM buffer stage is the
+                 reached them (9 to 14 ps behind    next attempt.
+                 at SS), so the choice kept the
+                 first feed.
+R4-3   low       Section 9 said the SRAM feed is    The text now says so.            specification section 9
+                 chosen among the nets above its
+                 own input registers, but the
+                 script also offers the feeds
+                 found for the other SRAMs of the
+                 same clock.
+R4-4   low       Section 9 did not say that the     The text now says so.            specification section 9
+                 clk_rx mux is delayed when a
+                 divided clock would need a
+                 negative delay, nor that pclk is
+                 never advanced.
+R4-5   low       The restitch checks each flop's    Open. The check should compare   no check yet
+                 tree root against its chain but    root and edge.
+                 not its active edge, so a chain
+                 that mixed SDFH and SDFL flops
+                 would pass. The placement stitch
+                 separates edges, so no chain does
+                 today.
+=====  ========  =================================  ===============================  ==============================

@@ -889,7 +889,8 @@ are clocked from the root net, so no part of the clk_rx tree lies in the
 divided clocks. The SRAM clock pins are taken off before the tree is built
 and each is then fed from a buffer beside the pin. Once the crossing flops
 have their delays, that buffer's feed is chosen by timing among the tree
-nets above the leaves of the SRAM's input registers, through a second
+nets above the leaves of the SRAM's input registers and the feeds found
+for the other SRAMs of the same clock, through a second
 buffer beside the feed's driver so that the feed takes one pin, and the
 pin leads the earliest input register by 25 ps at SS on the placement
 estimate where the tree allows it. The fe_clk pin is fed from the first two
@@ -898,8 +899,10 @@ levels of the clk_div4 tree.
 In shift, scan_clk reaches each divided clock mux through a chain of
 buffers that puts the mux as far behind the clk_rx mux as the divider does
 in func, and the pclk mux through a chain that brings the mean pclk flop
-arrival to that of the clk_div4 flops. The paths between trees therefore
-keep their functional skew in shift.
+arrival to that of the clk_div4 flops. Where a divided clock would need a
+negative delay, the clk_rx mux is delayed instead, and pclk is never
+advanced. The paths between trees therefore keep their functional skew in
+shift.
 
 The divider path (flop, inverter, root buffer and clock mux) and every
 buffer of the divided trees are SLVT, so that the divided clocks, which

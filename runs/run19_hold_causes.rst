@@ -266,5 +266,11 @@ for chain 0, 92 for chain 4, 186 to 216 for the others).
 - The SRAM class, the block total and the power miss their targets
   (signoff/pending).
 - The clk_rx to divided class grew by 111 against release 1.1; 58 of
-  release 1.1's shift buffers also served such paths, and the rest was not
-  traced.
+  release 1.1's shift buffers also served such paths. A review of the
+  change found one cause in the restitch (design review R4-1): each divider
+  flop has the latest clk_rx leaf in arrival order and ends a chain, so its
+  QN drives a scan_out gate over a long wire (16.2 fF on the clk_div2
+  divider net) around the divider phase buffer, and clk_div2 reaches its
+  sinks about 13 ps later than the crossing balance planned. The divider
+  flops should stay out of the restitch. This was found after run 19 and
+  is not fixed.

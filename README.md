@@ -104,6 +104,7 @@ through the SRAMs, power and drop are estimates.
 ### Open
 
 - Release 1.3 release build: the fresh-clone `make signoff` of the release commit has not been run.
+- Scan restitch of the divider flops (design review R4-1): each divider flop ends a chain, and its QN drives the scan_out gate over a long wire around the divider phase buffer, which makes clk_div2 about 13 ps later than the crossing balance planned. The divider flops should stay out of the restitch; run 19 has the fault. Two lower rows (R4-2, R4-5) are open with it.
 - Hold buffers on SRAM inputs (468 against 276) and in all (1,456 against 1,300) (signoff/pending). The capture banks and eye memories could not be clocked ahead of their input registers, which the crossing balance puts on early branches, without loading the trunk or the clock mux.
 - Power at the workload 61.03 mW against release 1.2's 61.010 mW (signoff/pending). The restitched chains are 4.9 mm longer, and their links load functional QN nets.
 - Setup: +9.1 ps against release 1.2's +17.5 ps, on the path from the align tail register into the filter lane behind a placement buffer whose QN net also carries a longer scan link.
