@@ -188,7 +188,12 @@ SIGNOFF_ARGS=--record) started while views/ still held the second pass's
 Liberty views, so its rebuilt check failed on 555 and 584 entries; every
 other check passed (28). With the third pass's views committed,
 ``signoff run --only lock,rebuilt,record`` passed rebuilt and lock. The
-own checks ran on the third pass's database one by one.
+twelve own checks of ``make signoff`` then ran on the third pass's
+database one by one, and each passed: scan-shift, reset-fourstate,
+reset-phase, crossing-race, clock-report, crossing-report, crossing-doc,
+floorplan-final, liberty-ports, own-self-test, own-cases and
+handoff-cases. doc/reset_result.rst and doc/crossing_report.rst were
+regenerated from them.
 
 6 Results
 =========

@@ -57,9 +57,14 @@ Release 1.2 is rebuilt from commit 0941560 with one `make signoff` in a
 fresh clone, which builds release 1.1 and then the ECO. Release 1.1 alone
 is rebuilt from commit 21df5ca the same way.
 
-Every check of the sign-off command passes on run 19. The block is still
-not signed off as a whole, because the signed crossing latency targets,
-which the command does not judge, stand open in signoff/pending.
+On run 19 every check of the sign-off command passed but rebuilt, which
+compared the views of the pass before, since views/ was refreshed after
+the run had started; with the run 19 views committed, rebuilt passed on
+its own. Every own check passed. Run 19 is therefore not a one-pass
+sign-off, and the block is still not signed off as a whole, because the
+signed crossing latency targets, which the command does not judge, and the
+hold-buffer and power targets of this release stand open in
+signoff/pending.
 
 Every figure in the table below comes from run 19, built in the working
 checkout from commit 80d7ebd: bench, coverage, mutants, layout, timing and
