@@ -259,10 +259,9 @@ the specification.
 Reset       Minimum low time       Time to complete after the pin rises
 ==========  =====================  ==========================================
 rst_n       3 clk_rx cycles        34 clk_rx edges from rst_n sampled high
-                                   to the first clk_div4 register update,
-                                   later by up to 6 pclk cycles from the
-                                   assertion while the APB slave has not
-                                   yet seen the reset
+                                   to edge 12 of section 3.1 of the
+                                   specification, or 11 pclk cycles from
+                                   the assertion if that is later
 presetn     4 pclk cycles          2 pclk cycles, then 2 clk_div4 cycles
 ==========  =====================  ==========================================
 

@@ -77,9 +77,10 @@ held while another burst is running.
 -------
 
 The APB4 slave takes 32-bit accesses with at least one wait state. An
-access fails with PSLVERR and has no effect when its address is not mapped,
-when it writes a read-only location, when a write has apb_pstrb other than
-4'b1111, or when the core is in reset. apb_pprot is not used. Read data of a
+access fails with PSLVERR and has no effect when its address is not mapped
+(every address with apb_paddr[1:0] other than 0 is not mapped), when it
+writes a read-only location, when a write has apb_pstrb other than 4'b1111,
+or when the core is in reset. apb_pprot is not used. Read data of a
 failed access is 0.
 
 2 Registers
@@ -119,7 +120,9 @@ Address  Register    Bits    Type   Reset       Function
                      2       RO     0           DONE
 =======  ==========  ======  =====  ==========  ==============================
 
-Bits of type W read 0. A write of 1 to a W1C bit clears it.
+Bits of type W read 0. A write of 1 to a W1C bit clears it. A write to
+PREAMBLE, LOOP or LOS_COUNT while a burst is pending or active takes effect in
+that burst at edges that are free.
 
 2.1 Memory windows
 ------------------
@@ -145,7 +148,8 @@ write holding register. A read of the low half reads the memory word,
 returns its low half and keeps its high half in the read holding register. A
 read of the high half returns the read holding register without accessing
 the memory. Both holding registers are shared by all windows, so firmware
-accesses the low half first.
+accesses the low half first. presetn clears both holding registers to 0, and
+rst_n leaves them.
 
 3 Shared resources
 ==================
@@ -188,8 +192,10 @@ capture bank                         while a capture runs returns old or new
 eye write and APB read of one bin    The eye write goes first, and the read
                                      returns the new word.
 TRIGGER while a capture is armed,    Ignored, with no error.
-running or done
-REARM while a capture runs           Ignored. Otherwise REARM clears DONE.
+running or done, also in a write
+whose REARM clears DONE
+REARM while a capture is armed or    Ignored. Otherwise REARM clears DONE.
+runs
 START while a sweep runs             Ignored.
 announcement while one is pending    Held off by mac_ann_ready. The wait
                                      counts against the offset.

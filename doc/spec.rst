@@ -321,9 +321,9 @@ starts the whole sequence of section 3.1, which then completes on its own.
 Reset       Minimum low time       Time to complete after the pin rises
 ==========  =====================  =========================================
 rst_n       3 clk_rx cycles        34 edges from rst_n sampled high to
-                                   edge 12 of section 3.1, later by up to
-                                   6 pclk cycles from the assertion while
-                                   the APB slave has not yet reported
+                                   edge 12 of section 3.1, or 11 pclk
+                                   cycles from the assertion if that is
+                                   later
 presetn     4 pclk cycles          2 pclk cycles, then 2 clk_div4 cycles for
                                    the clk_div4 side
 ==========  =====================  =========================================
@@ -444,7 +444,8 @@ upper or middle and V_lo the sum over the lanes decided middle or lower:
 - th_lo accumulator += sgn(V_lo) << TH_STEP
 
 Here sgn is +1, 0 or -1, so a threshold moves by 2^TH_STEP sixteenths per
-word or holds. Both accumulators saturate at -2048 and 2047.
+word or holds. Both accumulators saturate at -2048 and 2047. Both
+accumulators reset to 0.
 
 th_hi lies midway between the upper and middle estimates, and th_lo midway
 between the middle and lower estimates. The votes balance when each estimate lies at
@@ -546,10 +547,10 @@ clk_rx.
 The eye monitor compares each lane's z against a swept offset o (8-bit
 signed) at the compare stage. For lane i of a word it counts an upper
 disagreement when (z >= o) differs from the upper decision, and a lower
-disagreement when (z < o) differs from the lower decision. A sweep covers 128
-bins with o = 2b - 128 for bin b. For each bin it counts the disagreements
-over EYE_DWELL consecutive words, saturating at 2^20 - 1, and then writes one
-word into each eye memory. Which word a dwell starts on is free, but every
+disagreement when (z < o) differs from the lower decision. A sweep covers
+128 bins, from bin 0 to bin 127, with o = 2b - 128 for bin b. For each bin it
+counts the disagreements over EYE_DWELL consecutive words, saturating at
+2^20 - 1, and then writes one word into each eye memory. Which word a dwell starts on is free, but every
 counted word is compared against the offset of its own bin. The monitor runs
 whether or not a burst is active. Its clk_rx registers are clock-gated while
 no sweep is running.
@@ -585,7 +586,8 @@ edge A. The MAC must hold valid and the payload stable until the transfer.
 The offset counts clk_div4 cycles from the first edge at which the
 announcement was presented. The controller counts the edges at which
 mac_ann_valid is high and mac_ann_ready low since the last transfer (the
-wait), so the effective offset is the offset less the wait. The start edge is
+wait), so the effective offset is the offset less the wait. A core reset
+clears the wait. The start edge is
 
 - S = A + offset - wait, when offset - wait >= 5
 - S = A + 5 otherwise, with STATUS.LATE_START set and the burst counted as a
@@ -785,16 +787,20 @@ The rules below complete the sections above.
 - A preset load sets the fraction bits of every accumulator to zero (th << 4,
   tap << 8, gain << 8, phase << 8).
 - The loss-of-signal count restarts with W(0) at its count edge 4S + 8. The
-  last words of the ending burst that reach the count stage after the slicer's
-  switch edge are not counted, and loss of signal of the ending burst is not
-  declared after that edge.
+  last words of the ending burst that reach the count stage at or after the
+  slicer's switch edge are not counted, and loss of signal of the ending burst is not
+  declared at or after that edge.
 - At the slicer's switch edge the threshold loop stops adding votes of the
   ending burst.
 - The loss-of-signal freeze blocks loop updates only, never a preset load at
   a switch edge.
-- STATUS bit 8 (running) is set from S until loss of signal is registered by
-  the controller or the burst is followed by the next one, and bit 9
-  (pending) from A to S.
+- The controller registers loss of signal at the first clk_div4 edge after
+  the flag is set.
+- STATUS bit 8 (running) is set from S until the clk_div4 edge after the
+  controller registers loss of signal, or until the burst is followed by the
+  next one, and bit 9 (pending) from A to S. LATE_START is set at A + 1, and
+  LOS at the second clk_div4 edge after the controller registers loss of
+  signal.
 - Unused bits of written-back memory words are written as 0.
 - The length field of the statistics word counts the groups of the burst that
   were presented with fr_valid. It is replaced at each write-back and
@@ -833,7 +839,8 @@ thresholds     fakeram7_256x32  8.36 x 42   clk_div4   th_hi 7:0, th_lo 15:8,
 statistics     fakeram_256x64   16.72 x 42  clk_div4   section 5.5
 capture 0-3    fakeram_256x64   16.72 x 42  clk_div2   section 4.9
 eye upper,     fakeram7_128x64  16.72 x     clk_div4   count 19:0, dwell
-eye lower                       21.6                   47:32
+eye lower                       21.6                   47:32 (1 when
+                                                       EYE_DWELL is 0)
 =============  ===============  ==========  =========  =====================
 
 The fakeram views are typical-only, so their paths carry a 10% derate, and
