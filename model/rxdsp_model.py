@@ -104,6 +104,7 @@ class Burst:
     forwarded: bool = False
     end: str = None
     los_word: int = None
+    los_registered: int = None
     length: int = None
     writeback_edge: int = None
     end_values: Presets = None
@@ -420,8 +421,6 @@ class Slicer(Unit):
         self.los_fired = False
         self.los_flag = 0
         self.los_event = None
-        self.previous_run = 0
-        self.previous_fired = True
         self.burst = None
         self.previous = None
         self.shadow = None
@@ -504,34 +503,25 @@ class Slicer(Unit):
                 self.load(high_acc=high_acc, low_acc=low_acc)
 
         # loss of signal
+        # Words of the ending burst that reach the count after the switch are
+        # not counted, and a count that completes at the switch edge itself
+        # declares nothing, because the switch clears the flag at that edge.
         word = self.compare
         owner = self.owner(word.number) if word is not None else None
-        if owner is not None and registers.los_count:
+        if owner is not None and owner is self.burst and registers.los_count:
             j = word.number - 4 * owner.start
-            if owner is self.burst:
-                run = 0 if word.upper else 1 if j == 0 else self.los_run + 1
-                if not self.los_fired and run == registers.los_count:
-                    self.load(los_flag=1, los_event=(owner, j), los_fired=True)
-                    owner.los_word = j
-                    registers.load(loss=1)
-                self.load(los_run=run)
-            else:
-                run = 0 if word.upper else self.previous_run + 1
-                if not self.previous_fired and run == registers.los_count:
-                    raise ModelCorner(f"loss of signal of burst {owner.index} word {j} "
-                                      f"after the next burst's switch")
-                self.load(previous_run=run)
+            run = 0 if word.upper else 1 if j == 0 else self.los_run + 1
+            if not self.los_fired and run == registers.los_count and not switching:
+                self.load(los_flag=1, los_event=(owner, j), los_fired=True)
+                owner.los_word = j
+            self.load(los_run=run)
 
         # shadow presets and switch
         if latest is not None and not latest.skip and t == 4 * (latest.accepted + 2) + 1:
             self.load(shadow=controller.read_data)
         if switching:
-            if self._next.get("los_flag"):
-                raise ModelCorner("loss of signal set at the slicer's switch edge")
             self.load(burst=latest, previous=self.burst, end_high=high, end_low=low,
-                      los_flag=0, los_event=None, los_fired=False, los_run=0,
-                      previous_run=self._next.get("los_run", self.los_run),
-                      previous_fired=self._next.get("los_fired", self.los_fired))
+                      los_flag=0, los_fired=False, los_run=0)
             if not latest.skip:
                 self.load(high_acc=self.shadow.high << 4, low_acc=self.shadow.low << 4)
 
@@ -653,6 +643,7 @@ class BurstController(Unit):
         self.writeback_due = []
         self.landings = []
         self.statistics_busy = -1
+        self.loss_status = ()
         self.fe_gain = 0
         self.fe_phase = 0
         self.forwards = 0
@@ -720,9 +711,11 @@ class BurstController(Unit):
         request = self.read_request
         if request is not None and k == request[1] + 1:
             onu = request[0]
+            loading = False
             for due in self.writeback_due:
-                if due[1].onu == onu:
+                if due[1].onu == onu and due[0] > k:
                     raise ModelCorner(f"preset read of ONU {onu} before its write-back is queued")
+                loading |= due[1].onu == onu
             tap_word = self.memories["taps"].read(onu)
             threshold_word = self.memories["thresholds"].read(onu)
             forwarded = False
@@ -734,10 +727,19 @@ class BurstController(Unit):
                 if writeback.landed.get("thresholds", k + 1) > k - 1:
                     threshold_word = writeback.values.threshold_word()
                     forwarded = True
-            self.load(read_memory=(onu, tap_word, threshold_word, forwarded))
+            self.load(read_memory=(onu, tap_word, threshold_word, forwarded, loading))
 
         fetched = self.read_memory
         if fetched is not None and request is not None and k == request[1] + 2:
+            # write-back loaded at the read edge, forwarded into the read data
+            if fetched[4]:
+                writeback = self.writeback
+                words = {"taps": writeback.values.tap_word(),
+                         "thresholds": writeback.values.threshold_word()}
+                words = {name: word for name, word in words.items()
+                         if name not in writeback.cancelled}
+                fetched = (fetched[0], words.get("taps", fetched[1]),
+                           words.get("thresholds", fetched[2]), fetched[3] or bool(words))
             presets = Presets.unpack(fetched[1], fetched[2], self.adapt.tap_count)
             self.latest.presets = presets
             self.latest.forwarded = fetched[3]
@@ -749,6 +751,7 @@ class BurstController(Unit):
     # ------------------------------------------------------------------------
 
     def burst_end(self, k):
+        registers = self.registers
         latest = self.latest
         active = self.active
         due = list(self.writeback_due)
@@ -770,19 +773,32 @@ class BurstController(Unit):
             burst.cancel = flags(burst.cancel, burst.onu)
 
         # loss of signal, registered once per burst
+        # The slicer's switch can clear a flag before this edge, so the
+        # declaration is registered, not the flag. A burst that the next start
+        # ended first keeps its ending flags from S' and drops the write-back
+        # due at S' + 3.
         event = self.slicer.los_event
-        if self.slicer.los_flag and event is not None and event[0].end is None:
+        loss_status = tuple(edge for edge in self.loss_status if edge > k)
+        if event is not None and event[0].end != "loss":
             burst = event[0]
-            if burst is not active or starting:
-                raise ModelCorner(f"loss of signal of burst {burst.index} registered "
-                                  f"at or after the next start")
-            if latest is not burst and k + 3 > latest.start - 1:
-                raise ModelCorner(f"loss-of-signal write-back of burst {burst.index} "
-                                  f"after the next burst's switch")
+            if burst.end == "next":
+                queued = [entry for entry in due if entry[1] is burst]
+                if not queued:
+                    raise ModelCorner(f"loss of signal of burst {burst.index} registered "
+                                      f"after its write-back")
+                due.remove(queued[0])
+            elif burst is active:
+                burst.cancel = flags(active_flags, burst.onu)
+            else:
+                raise ModelCorner(f"loss of signal of burst {burst.index} before it is active")
             burst.end = "loss"
             burst.length = event[1] // 4 + 1
-            burst.cancel = flags(active_flags, burst.onu)
+            burst.los_registered = k
             due.append((k + 3, burst))
+            loss_status += (k + 2,)
+        if k in self.loss_status:
+            registers.load(loss=1)
+        self.load(loss_status=loss_status)
 
         # end at the next start
         if starting:
@@ -816,8 +832,20 @@ class BurstController(Unit):
     def writeback_record(self, k, burst):
         adapt, slicer = self.adapt, self.slicer
         if burst.end == "loss":
-            values = Presets(adapt.taps(), slicer.high_acc >> 4, slicer.low_acc >> 4,
-                             adapt.gain(), adapt.phase())
+            # frozen values, from the end-value registers once a unit has
+            # switched to the next burst
+            for unit in (adapt, slicer):
+                if unit.burst is not burst and unit.burst.index != burst.index + 1:
+                    raise ModelCorner(f"write-back of burst {burst.index} after two switches")
+            if adapt.burst is burst:
+                taps, gain, phase = adapt.taps(), adapt.gain(), adapt.phase()
+            else:
+                taps, gain, phase = adapt.end_taps, adapt.end_gain, adapt.end_phase
+            if slicer.burst is burst:
+                high, low = slicer.high_acc >> 4, slicer.low_acc >> 4
+            else:
+                high, low = slicer.end_high, slicer.end_low
+            values = Presets(taps, high, low, gain, phase)
         else:
             values = Presets(adapt.end_taps, slicer.end_high, slicer.end_low,
                              adapt.end_gain, adapt.end_phase)
