@@ -15,6 +15,7 @@ module burst #(
   output logic              mac_ann_ready,
   output logic              adapt_switch,
   output logic              capture_start,
+  output logic              slicer_close,
   output logic              slicer_switch,
   output logic              switch_load,
   output logic [9*TAPS-1:0] preset_taps,
@@ -131,6 +132,7 @@ module burst #(
   // Unit strobes
   assign adapt_switch  = stage[0];
   assign capture_start = stage[1];
+  assign slicer_close  = stage[2];
   assign slicer_switch = stage[3];
 
   // Ready is low from the transfer to edge S + 3. Like every port register,
@@ -149,23 +151,31 @@ module burst #(
 
   logic        los_seen;
   logic        los_before;
+  logic        los_rise;
   logic        los_taken;
+  logic        los_ending;
   logic        normal_end;
   logic [16:0] group_count;
   logic [1:0]  los_delay;
   logic        normal_writeback;
 
-  // Loss of signal, once per burst
-  assign los_taken  = los_seen & ~los_before & running;
+  // Loss of signal, once per burst. One taken from S + 1 to S + 3 belongs to
+  // the burst that ended at S, because the slicer counts that burst's words
+  // up to its switch edge, and it turns that end into a loss of signal.
+  assign los_rise   = los_seen & ~los_before;
+  assign los_taken  = los_rise & running & ~normal_writeback;
+  assign los_ending = los_rise & normal_writeback;
   assign normal_end = at_start & running & ~los_taken;
 
+  // The slicer's copy holds the old burst's flag up to S + 2, so the edge
+  // detect starts again at S + 3.
   always_ff @(posedge clk) begin
     if (rst) begin
       los_seen   <= 1'b0;
       los_before <= 1'b0;
     end else begin
       los_seen   <= los_export;
-      los_before <= los_seen;
+      los_before <= los_seen & ~stage[4];
     end
   end
 
@@ -185,10 +195,13 @@ module burst #(
     end
   end
 
-  // Groups since S
+  // Groups since S. The old burst's count runs on to S + 3 for a late loss
+  // of signal, and the new burst's count takes over there.
   always_ff @(posedge clk) begin
-    if (rst | at_start) begin
+    if (rst) begin
       group_count <= '0;
+    end else if (stage[4]) begin
+      group_count <= 17'd3;
     end else if (group_count != '1) begin
       group_count <= group_count + 17'd1;
     end
@@ -220,6 +233,9 @@ module burst #(
       end else begin
         end_length <= (length_next > 17'd65535) ? 16'hFFFF : length_next[15:0];
       end
+    end else if (los_ending) begin
+      end_los    <= 1'b1;
+      end_length <= (length_loss > 17'd65535) ? 16'hFFFF : length_loss[15:0];
     end
   end
 
@@ -272,7 +288,8 @@ module burst #(
 
   assign writeback_load = (stage[4] & normal_writeback) | los_delay[1];
 
-  // End values of the units
+  // End values of the units. A loss of signal of the old burst taken at the
+  // load edge itself lies in its last group, so only the flag is passed on.
   always_ff @(posedge clk) begin
     if (writeback_load) begin
       wb_onu    <= end_onu;
@@ -282,7 +299,7 @@ module burst #(
       wb_gain   <= end_gain;
       wb_phase  <= end_phase;
       wb_late   <= end_late;
-      wb_los    <= end_los;
+      wb_los    <= end_los | los_ending;
       wb_length <= end_length;
     end
   end
@@ -613,7 +630,7 @@ module burst #(
       los_set  <= 1'b0;
     end else begin
       late_set <= transfer & late;
-      los_set  <= los_taken;
+      los_set  <= los_taken | los_ending;
     end
   end
 

@@ -131,16 +131,23 @@ module gearbox (
   // The strobe rises at clk_div4 edge S - 1, so start_rx rises at edge
   // 4S + 1, while the alignment register holds W(0). It is held to edge
   // 4S + 3 so that it changes only at odd edges and is stable at the
-  // clk_div2 edge 4S + 2 that takes it, in simulation as in silicon.
+  // clk_div2 edge 4S + 2 that takes it, in simulation as in silicon. The
+  // reset is taken at odd edges for the same reason.
   logic start_seen;
 
   always_ff @(posedge clk_rx) begin
     if (rst_rx) begin
       start_seen <= 1'b0;
-      start_rx   <= 1'b0;
     end else begin
       start_seen <= start_strobe;
-      start_rx   <= (start_seen & (rx_cycle == 2'd0)) | (start_rx & (rx_cycle == 2'd1));
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (rst_rx & ~rx_cycle[0]) begin
+      start_rx <= 1'b0;
+    end else begin
+      start_rx <= (start_seen & (rx_cycle == 2'd0)) | (start_rx & (rx_cycle == 2'd1));
     end
   end
 

@@ -130,6 +130,7 @@ module rxdsp #(
 
   logic              adapt_switch;
   logic              capture_start;
+  logic              slicer_close;
   logic              slicer_switch;
   logic              switch_load;
   logic [9*TAPS-1:0] preset_taps;
@@ -158,7 +159,7 @@ module rxdsp #(
     .rx_cycle      (rx_cycle),
     .y             (y),
     .xsign         (xsign),
-    .close_strobe  (adapt_switch),
+    .close_strobe  (slicer_close),
     .switch_strobe (slicer_switch),
     .switch_load   (switch_load),
     .preset_th_hi  (preset_th_hi),
@@ -343,6 +344,7 @@ module rxdsp #(
     .mac_ann_ready  (mac_ann_ready),
     .adapt_switch   (adapt_switch),
     .capture_start  (capture_start),
+    .slicer_close   (slicer_close),
     .slicer_switch  (slicer_switch),
     .switch_load    (switch_load),
     .preset_taps    (preset_taps),

@@ -72,15 +72,16 @@ module slicer #(
   end
 
   // The switch strobe rises at clk_div4 edge S + 1, so the switch falls on
-  // edge 4S + 6. The close strobe rises at S - 2 and ends loss-of-signal
-  // detection for the old burst at edge 4S - 5.
+  // edge 4S + 6. The close strobe rises at S and ends loss-of-signal
+  // detection for the old burst at edge 4S + 5, so that its flag is never
+  // set at the switch edge.
   logic switch_now;
   logic load_now;
   logic close_now;
 
   assign switch_now = switch_rx & (rx_cycle == 2'd1);
   assign load_now   = switch_now & load_rx;
-  assign close_now  = close_rx & (rx_cycle == 2'd2);
+  assign close_now  = close_rx & (rx_cycle == 2'd0);
 
   // ==========================================================================
   // Replicated thresholds and level estimates
@@ -365,13 +366,18 @@ module slicer #(
     end
   end
 
-  // Copy for clk_div2 and clk_div4, loaded only at odd edges so that it
-  // never changes at an edge where a divided clock captures it
+  // Copy for clk_div2 and clk_div4, loaded and reset only at odd edges so
+  // that it never changes at an edge where a divided clock captures it. It
+  // holds while the switch strobe is seen, because the controller takes a
+  // flag of the old burst set as late as edge 4S + 5 only at clk_div4 edge
+  // S + 2.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      los_export <= 1'b0;
-    end else if (~rx_cycle[0]) begin
-      los_export <= los_flag_next;
+    if (~rx_cycle[0] & ~switch_rx) begin
+      if (rst) begin
+        los_export <= 1'b0;
+      end else begin
+        los_export <= los_flag_next;
+      end
     end
   end
 
@@ -381,20 +387,18 @@ module slicer #(
 
   // The frozen values after loss of signal are copied only from edge 4S + 13
   // on, because the previous burst's write-back captures them at 4S + 12.
-  // That copy and the reset are taken only at odd edges, where no divided
-  // clock rises, so the write-back on clk_div4 never sees them change at
-  // its own edge.
+  // That copy is taken only at odd edges, where no divided clock rises, so
+  // the write-back on clk_div4 never sees it change at its own edge.
+  // There is no reset, because the clk_div4 domain takes a core reset up to
+  // four edges later and a write-back loaded in between must still get the
+  // whole end value. The reset clears the switch and the flag together with
+  // the thresholds, so no cleared value is copied.
   logic frozen_copy;
 
   assign frozen_copy = los_flag & (word_z >= 14'd6) & ~rx_cycle[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      if (~rx_cycle[0]) begin
-        end_th_hi <= '0;
-        end_th_lo <= '0;
-      end
-    end else if (switch_now | frozen_copy) begin
+    if (switch_now | frozen_copy) begin
       end_th_hi <= th_hi_q[0][11:4];
       end_th_lo <= th_lo_q[0][11:4];
     end
