@@ -282,7 +282,9 @@ The clk_rx registers that a divided clock reads take the reset request only
 at the edges where they may change under the rule of section 2.1 (the
 gearbox group register at edges 4k + 3, the others at odd edges). They
 therefore clear up to four edges after the request, and never at an edge
-where their divided capture clock rises.
+where their divided capture clock rises. The slicer's end thresholds take
+no reset, so a write-back that the clk_div4 domain loads before it takes the
+reset holds the whole end value.
 
 3.2 APB reset
 -------------
@@ -673,9 +675,14 @@ A burst ends at the start edge S' of the next burst, or at loss of signal.
   W(j). Every loop freezes, and the end values are the frozen active values.
   The loss-of-signal flag is set at edge 4S + 8 + j and stays set until the
   slicer's next switch edge.
+- A loss of signal of the ending burst that the controller registers at S',
+  S' + 1 or S' + 2 still ends that burst at the group that contains W(j),
+  with the end values copied at each unit's switch edge. The new burst is
+  not affected.
 
-The write-back register is loaded at clk_div4 edge S' + 3, or at the third
-clk_div4 edge after the controller registers loss of signal. It holds the
+The write-back register is loaded at the third clk_div4 edge after the
+controller registers loss of signal, or at clk_div4 edge S' + 3 if that is
+earlier. It holds the
 ONU, the taps, th_hi, th_lo, the gain and phase codes, and the statistics
 increments. It is written to the taps and thresholds memories, and the
 statistics word is read and written back with the increments, each as soon
