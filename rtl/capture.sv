@@ -23,7 +23,8 @@ module capture (
   input  logic [1:0]   rd_bank,
   input  logic [7:0]   rd_addr,
   output logic [63:0]  rd_data,
-  output logic         rd_ack
+  output logic         rd_ack,
+  output logic         rd_busy
 );
 
   localparam int BANKS = 4;
@@ -365,5 +366,10 @@ module capture (
   always_ff @(posedge clk_div4) begin
     rd_data <= read_data_div2;
   end
+
+  // Read in flight, from the request toggle to the acknowledge. The toggles
+  // are equal while idle, because the register file hands over one read at
+  // a time and each read flips both once.
+  assign rd_busy = (read_toggle ^ read_done_div4) | (read_done_div4 ^ read_done_seen) | rd_ack;
 
 endmodule

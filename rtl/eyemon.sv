@@ -20,7 +20,8 @@ module eyemon (
   input  logic         rd_lower,
   input  logic [6:0]   rd_bin,
   output logic [63:0]  rd_data,
-  output logic         rd_ack
+  output logic         rd_ack,
+  output logic         rd_busy
 );
 
   localparam int LANES  = 20;
@@ -391,5 +392,8 @@ module eyemon (
       rd_data <= read_lower ? lower_rdata : upper_rdata;
     end
   end
+
+  // Read in flight, up to its acknowledge
+  assign rd_busy = read_pending | read_sent | read_returned | rd_ack;
 
 endmodule

@@ -40,6 +40,7 @@ module regs #(
   output logic [6:0]  eye_rd_bin,
   input  logic [63:0] eye_rd_data,
   input  logic        eye_rd_ack,
+  input  logic        eye_rd_busy,
   output logic        cap_trigger,
   output logic        cap_at_burst,
   output logic        cap_rearm,
@@ -51,6 +52,7 @@ module regs #(
   output logic [7:0]  cap_rd_addr,
   input  logic [63:0] cap_rd_data,
   input  logic        cap_rd_ack,
+  input  logic        cap_rd_busy,
   output logic        mem_req,
   output logic [1:0]  mem_select,
   output logic        mem_write,
@@ -217,9 +219,13 @@ module regs #(
           if (finish) begin
             state <= IDLE;
           end else if (hit_eye) begin
-            state <= EYE_WAIT;
+            if (!eye_rd_busy) begin
+              state <= EYE_WAIT;
+            end
           end else if (hit_capture) begin
-            state <= CAPTURE_WAIT;
+            if (!cap_rd_busy) begin
+              state <= CAPTURE_WAIT;
+            end
           end else if (mem_grant) begin
             state <= MEMORY_WAIT;
           end else begin
@@ -260,7 +266,9 @@ module regs #(
   assign mem_address    = hit_thresholds ? address[9:2] : address[10:3];
   assign mem_write_data = hit_thresholds ? {32'd0, write_data} : {write_data, write_hold};
 
-  // Eye and capture reads
+  // Eye and capture reads. A read cut by presetn still runs to its
+  // acknowledge in the unit, so the next read waits in DECODE until the unit
+  // is idle, to avoid completing on the old acknowledge.
   assign eye_rd_lower = address[10];
   assign eye_rd_bin   = address[9:3];
   assign cap_rd_bank  = address[12:11];
@@ -271,8 +279,8 @@ module regs #(
       eye_rd_req <= 1'b0;
       cap_rd_req <= 1'b0;
     end else begin
-      eye_rd_req <= (state == DECODE) & ~finish & hit_eye;
-      cap_rd_req <= (state == DECODE) & ~finish & hit_capture;
+      eye_rd_req <= (state == DECODE) & ~finish & hit_eye & ~eye_rd_busy;
+      cap_rd_req <= (state == DECODE) & ~finish & hit_capture & ~cap_rd_busy;
     end
   end
 

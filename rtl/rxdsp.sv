@@ -256,6 +256,7 @@ module rxdsp #(
   logic [6:0]  eye_rd_bin;
   logic [63:0] eye_rd_data;
   logic        eye_rd_ack;
+  logic        eye_rd_busy;
 
   eyemon u_eyemon (
     .clk_rx    (rx_clock),
@@ -275,7 +276,8 @@ module rxdsp #(
     .rd_lower  (eye_rd_lower),
     .rd_bin    (eye_rd_bin),
     .rd_data   (eye_rd_data),
-    .rd_ack    (eye_rd_ack)
+    .rd_ack    (eye_rd_ack),
+    .rd_busy   (eye_rd_busy)
   );
 
   logic        cap_trigger;
@@ -289,6 +291,7 @@ module rxdsp #(
   logic [7:0]  cap_rd_addr;
   logic [63:0] cap_rd_data;
   logic        cap_rd_ack;
+  logic        cap_rd_busy;
 
   capture u_capture (
     .clk_rx    (rx_clock),
@@ -311,7 +314,8 @@ module rxdsp #(
     .rd_bank   (cap_rd_bank),
     .rd_addr   (cap_rd_addr),
     .rd_data   (cap_rd_data),
-    .rd_ack    (cap_rd_ack)
+    .rd_ack    (cap_rd_ack),
+    .rd_busy   (cap_rd_busy)
   );
 
   // ==========================================================================
@@ -450,6 +454,7 @@ module rxdsp #(
     .eye_rd_bin       (eye_rd_bin),
     .eye_rd_data      (eye_rd_data),
     .eye_rd_ack       (eye_rd_ack),
+    .eye_rd_busy      (eye_rd_busy),
     .cap_trigger      (cap_trigger),
     .cap_at_burst     (cap_at_burst),
     .cap_rearm        (cap_rearm),
@@ -461,6 +466,7 @@ module rxdsp #(
     .cap_rd_addr      (cap_rd_addr),
     .cap_rd_data      (cap_rd_data),
     .cap_rd_ack       (cap_rd_ack),
+    .cap_rd_busy      (cap_rd_busy),
     .mem_req          (mem_req),
     .mem_select       (mem_select),
     .mem_write        (mem_write),
