@@ -294,7 +294,9 @@ flops. It clears the APB slave and the pclk side of the request and
 acknowledge crossing. Its synchronized state is synchronized again into
 clk_div4 by two flops and clears the clk_div4 side of the crossing (the
 request synchronizer, the acknowledge and the access engine). It does not
-clear the register file or any core register.
+clear the register file or any core register. An eye or capture read that
+presetn cuts is still served by its unit, and the access engine hands the
+next read to that unit only after the cut read has returned.
 
 3.3 Reset interaction
 ---------------------

@@ -207,12 +207,11 @@ module capture (
   logic [119:0] last_word;
   logic [119:0] earlier_word;
 
+  // The enable follows staging_on, which rst_div2 clears. A clear by the
+  // core reset on clk_rx would stop the pair registers while clk_div2 still
+  // writes, so the last bank write would repeat a stale pair.
   always_ff @(posedge clk_rx) begin
-    if (rst_rx) begin
-      staging_enable <= 1'b0;
-    end else begin
-      staging_enable <= staging_on;
-    end
+    staging_enable <= staging_on;
   end
 
   rxdsp_clkgate u_staging_gate (

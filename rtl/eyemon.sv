@@ -259,16 +259,13 @@ module eyemon (
     end
   end
 
-  // The dwell goes into every memory word on clk_div4. Its reset is taken
-  // only at odd edges, where clk_div4 never rises, and dwell_rx changes
+  // The dwell goes into every memory word on clk_div4. dwell_rx changes
   // only one edge after a clk_div4 edge, so the dwell never changes at a
-  // clk_div4 rise.
+  // clk_div4 rise. It has no reset, because clk_div4 takes a core reset up
+  // to four edges after clk_rx, and a word written in between must carry
+  // the dwell of its own sweep.
   always_ff @(posedge clk_rx) begin
-    if (rst_rx) begin
-      if (~rx_parity) begin
-        sweep_dwell <= 16'd1;
-      end
-    end else if (state == IDLE) begin
+    if (~rst_rx & (state == IDLE)) begin
       sweep_dwell <= (dwell_rx == 16'd0) ? 16'd1 : dwell_rx;
     end
   end
@@ -286,13 +283,12 @@ module eyemon (
   logic [19:0] upper_total_held;
   logic [19:0] lower_total_held;
 
+  // The held toggle keeps its value through a core reset, since clearing it
+  // before clk_div4 takes the reset would raise a write of no sweep's bin.
+  // It copies the cleared toggle before the first clk_div4 update.
   always_ff @(posedge clk_rx) begin
-    if (~rx_parity) begin
-      if (rst_rx) begin
-        result_toggle_held <= 1'b0;
-      end else begin
-        result_toggle_held <= result_toggle;
-      end
+    if (~rx_parity & ~rst_rx) begin
+      result_toggle_held <= result_toggle;
     end
   end
 
