@@ -656,7 +656,9 @@ class BurstController(Unit):
 
     def running(self):
         active = self.active
-        return int(active is not None and active.start <= self.edge and active.end != "loss")
+        if active is None or active.start > self.edge:
+            return 0
+        return int(active.end != "loss" or active.los_registered >= self.edge)
 
     def pending(self):
         latest = self.latest
@@ -775,26 +777,24 @@ class BurstController(Unit):
         # loss of signal, registered once per burst
         # The slicer's switch can clear a flag before this edge, so the
         # declaration is registered, not the flag. A burst that the next start
-        # ended first keeps its ending flags from S' and drops the write-back
-        # due at S' + 3.
+        # ended first keeps its ending flags from S' and its write-back at
+        # S' + 3, which then counts the loss.
         event = self.slicer.los_event
         loss_status = tuple(edge for edge in self.loss_status if edge > k)
         if event is not None and event[0].end != "loss":
             burst = event[0]
             if burst.end == "next":
-                queued = [entry for entry in due if entry[1] is burst]
-                if not queued:
+                if not any(entry[1] is burst for entry in due):
                     raise ModelCorner(f"loss of signal of burst {burst.index} registered "
                                       f"after its write-back")
-                due.remove(queued[0])
             elif burst is active:
                 burst.cancel = flags(active_flags, burst.onu)
+                due.append((k + 3, burst))
             else:
                 raise ModelCorner(f"loss of signal of burst {burst.index} before it is active")
             burst.end = "loss"
             burst.length = event[1] // 4 + 1
             burst.los_registered = k
-            due.append((k + 3, burst))
             loss_status += (k + 2,)
         if k in self.loss_status:
             registers.load(loss=1)
