@@ -1807,6 +1807,159 @@ module rxdsp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Loss of signal before the next start
+  // --------------------------------------------------------------------------
+
+  // ONU 1 starts at S and ONU 2 at S' = S + 10. ONU 1 goes dark from W(30 +
+  // shift) to the next start, so with LOS_COUNT 3 its flag is set at edge
+  // 4S' + shift. Up to 4S' + 5 the loss must end ONU 1 at the group that
+  // holds its last word. From the slicer's switch edge 4S' + 6 on, ONU 1
+  // ends at S' instead. ONU 2 runs on signal and goes dark after its own
+  // 40 groups in every case.
+  localparam int LOS_NEXT_GROUPS = 40;
+
+  function automatic string signed_text(input int value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic logic [19:0] decoded_bits(input logic [119:0] word, input int onu);
+    logic [19:0] bits;
+    int z;
+    for (int i = 0; i < 20; i++) begin
+      z = lane_output(word, word, i, onu);
+      bits[i] = (z < onu_hi[onu]) && (z >= onu_lo[onu]);
+    end
+    return bits;
+  endfunction
+
+  task automatic loss_before_next_start(input int shift);
+    logic [119:0] signal;
+    logic [83:0]  value;
+    logic [83:0]  expected;
+    logic [79:0]  data;
+    logic [63:0]  stats;
+    logic [63:0]  first_stats;
+    logic [63:0]  first_expected;
+    logic [63:0]  next_stats;
+    logic [31:0]  status;
+    logic [31:0]  expected_status;
+    string        problems;
+    int           id;
+    int           transfer;
+    int           start;
+    int           next_start;
+    int           start_edge;
+    int           last_group;
+    int           seen_last;
+    int           bursts_by_los;
+    int           burst_start;
+    int           burst_last;
+    int           onu;
+    int           group;
+
+    signal = fill_word(0);
+    signal[6*7 +: 6] = 6'd31;
+    apb_write(ADDR_STATUS, 32'h3);
+    write64(STATS_BASE + 16'(8 * 1), '0);
+    write64(STATS_BASE + 16'(8 * 2), '0);
+    schedule_clear();
+    schedule_add(0, signal);
+    source_mode = SOURCE_SCHEDULE;
+    apb_idle(2);
+
+    // ONU 2 presented from the edge after ONU 1's transfer
+    id = ann_posted;
+    post_announcement(1, 6, fr_done + 1);
+    post_announcement(2, 15, fr_done + 1);
+    while (ann_transferred <= id) @(fr_sampled);
+    transfer   = queue_transfer[id];
+    start      = transfer + 6;
+    next_start = start + 10;
+    start_edge = rise_edge_of(transfer) + 4 * 6;
+    schedule_add(start_edge + 30 + shift, fill_word(0));
+    schedule_add(start_edge + 40, signal);
+    schedule_add(start_edge + 40 + 4 * LOS_NEXT_GROUPS, fill_word(0));
+    while (ann_transferred <= id + 1) @(fr_sampled);
+    if (queue_first[id + 1] != transfer + 1 || queue_transfer[id + 1] != start + 4) begin
+      fail($sformatf("loss before the next start: ONU 2 presented at S%s and transferred at S%s, expected S-5 and S+4",
+                     signed_text(queue_first[id + 1] - start), signed_text(queue_transfer[id + 1] - start)));
+    end
+
+    // STATUS while ONU 2 runs
+    wait_rise(next_start + 3);
+    apb_read(ADDR_STATUS, status);
+    wait_rise(next_start + 3 + LOS_NEXT_GROUPS + 4);
+    apb_idle(8);
+    read64(STATS_BASE + 16'(8 * 1), first_stats);
+    read64(STATS_BASE + 16'(8 * 2), next_stats);
+
+    // Expected end of ONU 1
+    if (shift <= 5) begin
+      last_group    = (32 + shift) / 4;
+      bursts_by_los = 1;
+    end else begin
+      last_group    = 9;
+      bursts_by_los = 0;
+    end
+    first_expected  = {16'(last_group + 1), 16'(bursts_by_los), 16'h0, 16'h1};
+    expected_status = (bursts_by_los != 0) ? 32'h102 : 32'h100;
+
+    // Framer, then statistics and STATUS
+    problems = "";
+    for (int k = start + 2; k <= next_start + 3 + LOS_NEXT_GROUPS + 1; k++) begin
+      onu = (k >= next_start + 3) ? 2 : 1;
+      burst_start = (onu == 1) ? start : next_start;
+      burst_last  = (onu == 1) ? last_group : LOS_NEXT_GROUPS;
+      group = k - burst_start - 3;
+      expected = '0;
+      if (group >= 0 && group <= burst_last) begin
+        for (int m = 0; m < 4; m++) begin
+          data[20*m +: 20] = decoded_bits(word_for_edge(4 * (burst_start - start) + start_edge + 4 * group + m), onu);
+        end
+        expected = {1'b0, group == burst_last, group == 0, 1'b1, data};
+      end
+      value = seen_fr[k % HISTORY];
+      if (value !== expected) begin
+        problems = {problems, $sformatf(" rise S%s (ONU %0d group %0d) %s, expected %s;", signed_text(k - start),
+                                        onu, group, framer_text(value), framer_text(expected))};
+      end
+    end
+    if (first_stats !== first_expected) begin
+      problems = {problems, $sformatf(" ONU 1 statistics %h, expected %h;", first_stats, first_expected)};
+    end
+    stats = {16'(LOS_NEXT_GROUPS + 1), 16'h1, 16'h0, 16'h1};
+    if (next_stats !== stats) begin
+      problems = {problems, $sformatf(" ONU 2 statistics %h, expected %h;", next_stats, stats)};
+    end
+    if (status !== expected_status) begin
+      problems = {problems, $sformatf(" STATUS %h while ONU 2 runs, expected %h;", status, expected_status)};
+    end
+    seen_last = -1;
+    for (int k = start + 3; k < next_start + 3; k++) begin
+      if (seen_fr[k % HISTORY][82] === 1'b1) seen_last = k - start - 3;
+    end
+    $display("loss of signal flag at 4S'%s: ONU 1 last group %0d (expected %0d), statistics %h (expected %h), STATUS %h (expected %h)",
+             signed_text(shift), seen_last, last_group, first_stats, first_expected, status, expected_status);
+    if (problems != "") begin
+      fail($sformatf("loss of signal flag at 4S'%s:%s", signed_text(shift), problems));
+    end
+  endtask
+
+  task automatic losses_before_next_start();
+    apb_write(ADDR_LOOP, 32'h0000_2222);
+    apb_write(ADDR_PREAMBLE, 32'h0);
+    apb_write(ADDR_LOS_COUNT, 32'd3);
+    for (int onu = 1; onu <= 2; onu++) begin
+      set_onu(onu, 64, 0, 0, 10, -10, 4 + onu, 20 * onu);
+      load_onu(onu);
+    end
+    for (int shift = -5; shift <= 7; shift++) begin
+      loss_before_next_start(shift);
+    end
+    source_mode = SOURCE_ZERO;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Threshold loop
   // --------------------------------------------------------------------------
 
@@ -3969,6 +4122,9 @@ module rxdsp_tb;
     apb_idle(40);
     apb_expect(ADDR_CAP_STATUS, 32'h0, '1, "CAP_STATUS after REARM with no trigger");
     source_mode = SOURCE_ZERO;
+
+    // Reads across presetn
+    capture_reads_across_presetn();
   endtask
 
   // --------------------------------------------------------------------------
@@ -4158,6 +4314,191 @@ module rxdsp_tb;
       pattern[6*s +: 6] = 6'(((s * 11) % 36) - 18);
     end
     eye_reads_during_sweep(1, eye_z, 24, pattern);
+
+    // Reads across presetn
+    eye_reads_across_presetn();
+    source_mode = SOURCE_ZERO;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Eye and capture reads across presetn
+  // --------------------------------------------------------------------------
+
+  // A read that waits behind an eye sweep or a capture is cut by presetn
+  // three pclk cycles after the slave sees it. A read of another word then
+  // starts at the first pclk rise after presetn, lead pclk cycles before
+  // the nominal end, counted from the end of the START or TRIGGER write.
+  // The watchdog pulses presetn again to free a read that hangs, so that
+  // the run goes on.
+  localparam int PRESETN_READ_WAIT = 100;
+  localparam int PRESETN_LEADS     = 14;
+
+  // Waits until just before the pclk rise whose phase against fr_clk, in
+  // fr_clk cycles, comes nearest phase, so that a sweep over phases meets
+  // every alignment of the two clocks
+  task automatic wait_pclk_phase(input real phase);
+    real rise_ns;
+    real edge_ns;
+    real best_ns;
+    real best;
+    real offset;
+    real distance;
+    rise_ns = rx_start_ns + (rise_edge_of(fr_done) - 1) * rx_period;
+    edge_ns = PCLK_PHASE + $ceil(($realtime + 2.0 - PCLK_PHASE) / PCLK_PERIOD) * PCLK_PERIOD;
+    best    = 2.0;
+    best_ns = edge_ns;
+    for (int i = 0; i < 10; i++) begin
+      offset   = (edge_ns + i * PCLK_PERIOD - rise_ns) / (4.0 * rx_period);
+      offset   = offset - $floor(offset);
+      distance = (offset > phase) ? offset - phase : phase - offset;
+      if (distance > 0.5) distance = 1.0 - distance;
+      if (distance < best) begin
+        best    = distance;
+        best_ns = edge_ns + i * PCLK_PERIOD;
+      end
+    end
+    #(best_ns - 2.0 - $realtime);
+  endtask
+
+  task automatic read_across_presetn(input logic [15:0] cut_address, input logic [15:0] address, input real end_ns,
+                                     input int lead, output logic [31:0] data, output bit error, output bit aborted,
+                                     output bit hung);
+    logic [31:0] unused;
+    bit          unused_error;
+    bit          cut;
+    bit          done;
+    real         setup_ns;
+
+    // Read cut by presetn
+    setup_ns = end_ns - (lead + 9) * PCLK_PERIOD;
+    if (setup_ns - 5.0 > $realtime) #(setup_ns - 5.0 - $realtime);
+    fork
+      apb_transfer(1'b0, cut_address, '0, 4'b0000, unused, unused_error, cut);
+      begin
+        repeat (5) @(posedge pclk);
+        #(0.5);
+        apb_reset(apb_reset_minimum());
+      end
+    join
+    if (!cut) fail($sformatf("read of %h completed before presetn cut it", cut_address));
+
+    // Read after presetn, under the watchdog
+    done = 1'b0;
+    hung = 1'b0;
+    fork
+      begin
+        apb_transfer(1'b0, address, '0, 4'b0000, data, error, aborted);
+        done = 1'b1;
+      end
+      begin
+        for (int c = 0; c < PRESETN_READ_WAIT && !done; c++) @(posedge pclk);
+        if (!done) begin
+          hung = 1'b1;
+          apb_reset(apb_reset_minimum());
+        end
+      end
+    join
+    apb_idle(2);
+  endtask
+
+  // Old or new word of its own address
+  task automatic judge_read_across_presetn(input string unit, input int lead, input logic [15:0] cut_address,
+                                           input logic [15:0] address, input logic [31:0] data, input bit error,
+                                           input bit aborted, input bit hung, input logic [31:0] old_word,
+                                           input logic [31:0] new_word, input logic [31:0] cut_word,
+                                           inout int own);
+    string text;
+    text = $sformatf("%s read of %h after presetn cut a read of %h, started %0d pclk cycles before the nominal end",
+                     unit, address, cut_address, lead);
+    if (hung) begin
+      fail($sformatf("%s: no apb_pready in %0d pclk cycles, presetn pulsed to free it", text, PRESETN_READ_WAIT));
+    end else if (aborted) begin
+      fail($sformatf("%s: aborted", text));
+    end else if (error) begin
+      fail($sformatf("%s: PSLVERR", text));
+    end else if (data !== old_word && data !== new_word) begin
+      fail($sformatf("%s: returned %h, expected the old %h or the new %h (new word of %h: %h)", text, data,
+                     old_word, new_word, cut_address, cut_word));
+    end else begin
+      own++;
+    end
+  endtask
+
+  task automatic eye_reads_across_presetn();
+    logic [15:0] cut_addresses [3] = '{EYE_UPPER_BASE + 16'(8 * 114), EYE_LOWER_BASE + 16'(8 * 114),
+                                        EYE_UPPER_BASE + 16'(8 * 114)};
+    logic [15:0] addresses     [3] = '{EYE_LOWER_BASE + 16'(8 * 50), EYE_UPPER_BASE + 16'(8 * 50),
+                                        EYE_UPPER_BASE + 16'(8 * 50)};
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] cut_word;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+    bit          hung;
+    int          own;
+    int          pick;
+    int          lead;
+    real         end_ns;
+
+    own = 0;
+    apb_write(ADDR_EYE_DWELL, 32'd1);
+    for (int trial = 0; trial < 4 * PRESETN_LEADS; trial++) begin
+      lead = trial % PRESETN_LEADS;
+      pick = trial % 3;
+      apb_read(addresses[pick], old_word);
+      wait_pclk_phase(0.25 * (trial / PRESETN_LEADS));
+      apb_write(ADDR_EYE_CTRL, 32'h1);
+      end_ns = transfer_end_ns + 128.0 * 4.0 * rx_period;
+      read_across_presetn(cut_addresses[pick], addresses[pick], end_ns, lead, data, error, aborted, hung);
+      do begin
+        apb_read(ADDR_EYE_CTRL, status);
+      end while (!status[9] && $realtime < end_ns + 2000.0);
+      if (!status[9]) fail($sformatf("eye sweep with a read across presetn not done, EYE_CTRL %h", status));
+      apb_read(addresses[pick], new_word);
+      apb_read(cut_addresses[pick], cut_word);
+      judge_read_across_presetn("eye", lead, cut_addresses[pick], addresses[pick], data, error, aborted, hung,
+                                old_word, new_word, cut_word, own);
+    end
+    $display("eye reads after presetn: %0d of %0d returned their own word (dwell 1, leads 0 to %0d, four phases)", own,
+             4 * PRESETN_LEADS, PRESETN_LEADS - 1);
+  endtask
+
+  task automatic capture_reads_across_presetn();
+    logic [15:0] cut_addresses [2] = '{CAPTURE_BASE + 16'(8 * 99), CAPTURE_BASE + 16'h800 + 16'(8 * 96)};
+    logic [15:0] addresses     [2] = '{CAPTURE_BASE + 16'h1800 + 16'(8 * 103), CAPTURE_BASE + 16'h1000 + 16'(8 * 102)};
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] cut_word;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          hung;
+    int          own;
+    int          pick;
+    int          lead;
+    real         end_ns;
+
+    own = 0;
+    source_mode = SOURCE_TAGGED;
+    for (int trial = 0; trial < 4 * PRESETN_LEADS; trial++) begin
+      lead = trial % PRESETN_LEADS;
+      pick = trial % 2;
+      apb_read(addresses[pick], old_word);
+      apb_write(ADDR_CAP_CTRL, 32'h100);
+      wait_pclk_phase(0.25 * (trial / PRESETN_LEADS));
+      apb_write(ADDR_CAP_CTRL, 32'h1);
+      end_ns = transfer_end_ns + 256.0 * 2.0 * rx_period;
+      read_across_presetn(cut_addresses[pick], addresses[pick], end_ns, lead, data, error, aborted, hung);
+      poll_capture(32'h4, "capture with a read across presetn");
+      apb_read(addresses[pick], new_word);
+      apb_read(cut_addresses[pick], cut_word);
+      judge_read_across_presetn("capture", lead, cut_addresses[pick], addresses[pick], data, error, aborted, hung,
+                                old_word, new_word, cut_word, own);
+    end
+    $display("capture reads after presetn: %0d of %0d returned their own word (leads 0 to %0d, four phases)", own,
+             4 * PRESETN_LEADS, PRESETN_LEADS - 1);
     source_mode = SOURCE_ZERO;
   endtask
 
@@ -4406,6 +4747,153 @@ module rxdsp_tb;
     end
   endtask
 
+  // Core reset just before a write-back. ONU 3 runs with every loop on and
+  // ends at the start of ONU 4 (S' = S + 30) or by loss of signal. rst_n is
+  // then first sampled low 8 to 3 edges ahead of the clk_div4 edge L that
+  // loads the write-back register. Each entry must afterwards hold its
+  // presets or the whole end value, which a trial without the reset gives.
+  localparam int WRITE_BACK_LEAD  = 16;
+  localparam int WRITE_BACK_WORDS = 192;
+  localparam int WRITE_BACK_DARK  = 48;
+  localparam int WRITE_BACK_LOS   = 4;
+
+  // Precoded duobinary at amplitude 18 with up to 3 of noise, the same in
+  // every trial
+  task automatic duobinary_words(input int count);
+    logic [31:0] state;
+    bit          previous;
+    bit          current;
+    int          level;
+    state    = 32'h5EED_0003;
+    previous = 1'b0;
+    for (int n = 0; n < count; n++) begin
+      for (int s = 0; s < 20; s++) begin
+        void'(next_random(state));
+        current = state[7] ^ previous;
+        level   = int'(current) + int'(previous) - 1;
+        case_word[n][6*s +: 6] = 6'(18 * level + int'(state[17:16]) - int'(state[19:18]));
+        previous = current;
+      end
+    end
+    case_word_count = count;
+  endtask
+
+  task automatic write_back_trial(input bit by_loss, input bit with_reset, input int lead,
+                                  output logic [63:0] taps, output logic [31:0] thresholds);
+    int count;
+    int id;
+    int transfer;
+    int start;
+    int start_edge;
+    int load;
+    int load_edge;
+
+    // Same state ahead of every trial
+    core_reset(100.0);
+    source_mode = SOURCE_ZERO;
+    fe_current  = 0;
+    apb_idle(6);
+    apb_write(ADDR_LOOP, 32'h000F_2232);
+    apb_write(ADDR_PREAMBLE, 32'd2);
+    apb_write(ADDR_LOS_COUNT, by_loss ? 32'(WRITE_BACK_LOS) : 32'd0);
+    load_onu(3);
+    duobinary_words(WRITE_BACK_LEAD + (by_loss ? WRITE_BACK_DARK : WRITE_BACK_WORDS));
+
+    // ONU 4 presented from the edge after ONU 3's transfer
+    id = ann_posted;
+    post_announcement(3, 6, fr_done + 1);
+    if (!by_loss) post_announcement(4, 35, fr_done + 1);
+    while (ann_transferred <= id) @(fr_sampled);
+    transfer       = queue_transfer[id];
+    start          = transfer + 6;
+    start_edge     = rise_edge_of(transfer) + 4 * 6;
+    case_base_edge = start_edge - WRITE_BACK_LEAD;
+    source_mode    = SOURCE_CASE;
+    if (by_loss) begin
+      load = start + 3 + (WRITE_BACK_DARK + WRITE_BACK_LOS - 1) / 4 + 3;
+    end else begin
+      load = start + 33;
+      while (ann_transferred <= id + 1) @(fr_sampled);
+      if (queue_transfer[id + 1] != start + 4) begin
+        fail($sformatf("write-back trial: ONU 4 transferred at S%s, expected S+4",
+                       signed_text(queue_transfer[id + 1] - start)));
+      end
+    end
+    load_edge = start_edge + 4 * (load - start);
+
+    // rst_n first sampled at edge 4L + lead, or no reset
+    if (with_reset) begin
+      count = release_count;
+      while (rx_edge < load_edge + lead - 1) @(posedge clk_rx);
+      if (rx_edge != load_edge + lead - 1) begin
+        fail($sformatf("write-back trial: clk_rx edge %0d passed before the reset", load_edge + lead - 1));
+      end
+      #(0.3 * rx_period);
+      rst_n = 1'b0;
+      #(6.0 * rx_period);
+      rst_n = 1'b1;
+      wait_release(count, "core reset before a write-back");
+      source_mode = SOURCE_ZERO;
+      fe_current  = 0;
+      apb_idle(6);
+    end else begin
+      wait_rise(load + 8);
+      if (by_loss && seen_fr[(load - 3) % HISTORY][82] !== 1'b1) begin
+        fail($sformatf("write-back trial: ONU 3 not ended by loss of signal at group %0d", load - 3 - start - 3));
+      end
+      if (!by_loss && seen_fr[(start + 33) % HISTORY][81] !== 1'b1) begin
+        fail("write-back trial: ONU 4 not started at S + 30");
+      end
+    end
+    read64(TAPS_BASE + 16'(8 * 3), taps);
+    apb_read(THRESHOLDS_BASE + 16'(4 * 3), thresholds);
+  endtask
+
+  function automatic string entry_source(input logic [63:0] value, input logic [63:0] presets,
+                                         input logic [63:0] end_value);
+    if (value === presets) return "presets";
+    if (value === end_value) return "end value";
+    return "neither";
+  endfunction
+
+  task automatic reset_before_write_back(input bit by_loss);
+    logic [63:0] preset_taps;
+    logic [63:0] end_taps;
+    logic [63:0] taps;
+    logic [31:0] preset_thresholds;
+    logic [31:0] end_thresholds;
+    logic [31:0] thresholds;
+    string       what;
+
+    what = by_loss ? "loss of signal" : "the next start";
+    preset_taps       = taps_entry(3);
+    preset_thresholds = thresholds_entry(3);
+    // End values
+    write_back_trial(by_loss, 1'b0, 0, end_taps, end_thresholds);
+    $display("write-back after %s with no core reset: taps %h to %h, thresholds %h to %h", what, preset_taps,
+             end_taps, preset_thresholds, end_thresholds);
+    if (end_taps === preset_taps || end_thresholds === preset_thresholds) begin
+      fail($sformatf("write-back after %s: an end value equals its presets, so the trials cannot tell them apart",
+                     what));
+    end
+
+    // Resets from 4L - 8 to 4L - 3
+    for (int lead = -8; lead <= -3; lead++) begin
+      write_back_trial(by_loss, 1'b1, lead, taps, thresholds);
+      $display("core reset first sampled at 4L%0d, write-back after %s: taps %s, thresholds %h (%s)", lead, what,
+               entry_source(taps, preset_taps, end_taps), thresholds,
+               entry_source(64'(thresholds), 64'(preset_thresholds), 64'(end_thresholds)));
+      if (taps !== preset_taps && taps !== end_taps) begin
+        fail($sformatf("core reset first sampled at 4L%0d, write-back after %s: ONU 3 taps %h, expected the presets %h or the end value %h",
+                       lead, what, taps, preset_taps, end_taps));
+      end
+      if (thresholds !== preset_thresholds && thresholds !== end_thresholds) begin
+        fail($sformatf("core reset first sampled at 4L%0d, write-back after %s: ONU 3 thresholds %h, expected the presets %h or the end value %h",
+                       lead, what, thresholds, preset_thresholds, end_thresholds));
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     int transfer;
     int restart;
@@ -4492,6 +4980,13 @@ module rxdsp_tb;
                            (f != 2), 200 + ((p + 3) * 3 + f) % 10);
       end
     end
+
+    // Write-back at the next start, then after loss of signal
+    set_onu(3, 64, 0, 0, 9, -9, 8, 64);
+    set_onu(4, 64, 0, 0, 9, -9, 6, 30);
+    load_onu(4);
+    reset_before_write_back(1'b0);
+    reset_before_write_back(1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -4811,7 +5306,11 @@ module rxdsp_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload", "same_onu", "offsets", "loss": test_model_case(name);
+      "workload", "same_onu", "offsets": test_model_case(name);
+      "loss": begin
+        test_model_case(name);
+        losses_before_next_start();
+      end
       "threshold":  test_threshold();
       "apb":        test_apb();
       "capture":    test_capture();
