@@ -4332,6 +4332,7 @@ module rxdsp_tb;
   // the run goes on.
   localparam int PRESETN_READ_WAIT = 100;
   localparam int PRESETN_LEADS     = 14;
+  localparam int RX_SHIFTS         = 32;
 
   // Waits until just before the pclk rise whose phase against fr_clk, in
   // fr_clk cycles, comes nearest phase, so that a sweep over phases meets
@@ -4411,7 +4412,8 @@ module rxdsp_tb;
     text = $sformatf("%s read of %h after presetn cut a read of %h, started %0d pclk cycles before the nominal end",
                      unit, address, cut_address, lead);
     if (hung) begin
-      fail($sformatf("%s: no apb_pready in %0d pclk cycles, presetn pulsed to free it", text, PRESETN_READ_WAIT));
+      fail($sformatf("%s: never completed (no apb_pready in %0d pclk cycles), presetn pulsed to free it", text,
+                     PRESETN_READ_WAIT));
     end else if (aborted) begin
       fail($sformatf("%s: aborted", text));
     end else if (error) begin
@@ -4479,9 +4481,39 @@ module rxdsp_tb;
     int          pick;
     int          lead;
     real         end_ns;
+    real         shift;
 
     own = 0;
     source_mode = SOURCE_TAGGED;
+
+    // Moved clk_rx
+    // A read that reaches clk_div2 at the edge where the cut read is served
+    // lies between pclk edges, so clk_rx is held back by up to one clk_div4
+    // cycle in eighths of a clk_rx cycle once the capture has started. pclk
+    // keeps its period.
+    for (int trial = 0; trial < 3 * RX_SHIFTS; trial++) begin
+      lead  = 5 + trial % 3;
+      shift = rx_period * (RX_SHIFTS - 1 - trial / 3) / 8.0;
+      pick  = trial % 2;
+      apb_read(addresses[pick], old_word);
+      apb_write(ADDR_CAP_CTRL, 32'h100);
+      wait_pclk_phase(0.0);
+      apb_write(ADDR_CAP_CTRL, 32'h1);
+      end_ns = transfer_end_ns + 256.0 * 2.0 * rx_period + shift;
+      #(20.0);
+      rx_start_ns += shift;
+      read_across_presetn(cut_addresses[pick], addresses[pick], end_ns, lead, data, error, aborted, hung);
+      poll_capture(32'h4, "capture with a read across presetn");
+      apb_read(addresses[pick], new_word);
+      apb_read(cut_addresses[pick], cut_word);
+      judge_read_across_presetn("capture", lead, cut_addresses[pick], addresses[pick], data, error, aborted, hung,
+                                old_word, new_word, cut_word, own);
+    end
+    $display("capture reads after presetn: %0d of %0d returned their own word (leads 5 to 7, clk_rx held back 0 to %0.3f cycles)",
+             own, 3 * RX_SHIFTS, (RX_SHIFTS - 1) / 8.0);
+
+    // Four phases
+    own = 0;
     for (int trial = 0; trial < 4 * PRESETN_LEADS; trial++) begin
       lead = trial % PRESETN_LEADS;
       pick = trial % 2;
