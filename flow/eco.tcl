@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Far clock sinks, moved before any repair reads the clock arrivals
+set moved_sinks 0
+if {$::env(ECO_ROUTE) eq "0"} {
+    source [file join [file dirname [info script]] eco_clock_sinks.tcl]
+}
+
 # Long nets near the transition limit
 # The last session routes every net again, which lengthens some. In the
 # first session a net whose transition at a load reads over 85% of the
@@ -140,13 +146,13 @@ foreach inst [$block getInsts] {
 }
 set property [odb::dbIntProperty_find $block eco_changes]
 set earlier [expr {$property eq "NULL" ? 0 : [$property getValue]}]
-set changes [expr {$earlier + $added + $resized}]
+set changes [expr {$earlier + $added + $resized + $moved_sinks}]
 if {$property eq "NULL"} {
     odb::dbIntProperty_create $block eco_changes $changes
 } else {
     $property setValue $changes
 }
-puts "eco: $added cells added, $resized resized, $changes changed in this ECO so far"
+puts "eco: $added cells added, $resized resized, $moved_sinks clock sinks moved, $changes changed in this ECO so far"
 
 # ----------------------------------------------------------------------------
 # Routing

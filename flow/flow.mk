@@ -153,7 +153,7 @@ CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl flow/cts_sram.
 HOLD_INPUTS   = flow/backend.mk flow/hold.tcl
 GRT_INPUTS    = flow/backend.mk flow/route.tcl
 ROUTE_INPUTS  = flow/backend.mk
-ECO_INPUTS    = flow/backend.mk flow/eco.tcl flow/extract.tcl
+ECO_INPUTS    = flow/backend.mk flow/eco.tcl flow/eco_clock_sinks.tcl flow/extract.tcl
 FINAL_INPUTS  = flow/backend.mk flow/layer_rc.tcl
 
 # The tree and setup repair see the slow corner alone, hold repair the fast

@@ -1,0 +1,73 @@
+# ============================================================================
+# eco_clock_sinks.tcl  Far clock sinks moved to a nearer leaf
+# ============================================================================
+# Sourced by eco.tcl in its first session, with the timer up to date.
+# The tree builder can leave a register on a leaf net whose buffer lies
+# well beyond the 50 um cluster diameter of CTS_ARGS. In run 20 a capture
+# read-bank flop sat 77 um (Manhattan) from its leaf buffer, and its clock
+# pin read 65.7 ps of transition at TT against the 60 ps limit, while sinks
+# at 50 to 55 um passed. A sink beyond 60 um moves to the leaf net of its
+# own clock whose buffer is nearest, among those whose arrival lies within
+# 5 ps of its present leaf's, so that its skew stays.
+set sink_block [ord::get_db_block]
+set sink_dbu   [$sink_block getDbUnitsPerMicron]
+set sink_reach [expr {60 * $sink_dbu}]
+
+# Leaf nets with their buffer, clock and arrival
+unset -nocomplain leaf_clock leaf_arrival leaf_place
+set leaf_nets {}
+foreach net [$sink_block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    if {[llength $clocks] != 1} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set leaf_clock($net) [lindex $clocks 0]
+    set leaf_arrival($net) [expr {[$path arrival] * 1e12}]
+    set leaf_place($net) [[$driver getInst] getLocation]
+    lappend leaf_nets $net
+}
+
+# Sinks beyond the reach of their leaf buffer
+set moved_sinks 0
+foreach net $leaf_nets {
+    lassign $leaf_place($net) driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $sink_reach} continue
+
+        set best ""
+        foreach other $leaf_nets {
+            if {$other eq $net || $leaf_clock($other) ne $leaf_clock($net)} continue
+            if {abs($leaf_arrival($other) - $leaf_arrival($net)) > 5.0} continue
+            lassign $leaf_place($other) other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance >= $distance} continue
+            if {$best eq "" || $other_distance < $best_distance} {
+                set best $other
+                set best_distance $other_distance
+            }
+        }
+        set name [[$iterm getInst] getName]
+        if {$best eq ""} {
+            puts [format "eco: %s kept on %s, %.1f um from its buffer, no leaf of %s within 5 ps is nearer" \
+                $name [$net getName] [expr {$distance / double($sink_dbu)}] $leaf_clock($net)]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_sinks
+        puts [format "eco: %s moved from %s (%.1f um, %.1f ps) to %s (%.1f um, %.1f ps)" $name \
+            [$net getName] [expr {$distance / double($sink_dbu)}] $leaf_arrival($net) \
+            [$best getName] [expr {$best_distance / double($sink_dbu)}] $leaf_arrival($best)]
+    }
+}
+puts "eco: $moved_sinks clock sinks moved to a nearer leaf"
