@@ -8,13 +8,19 @@
 # pin read 65.7 ps of transition at TT against the 60 ps limit, while sinks
 # at 50 to 55 um passed. A sink beyond 60 um moves to the leaf net of its
 # own clock whose buffer is nearest, among those whose arrival lies within
-# 5 ps of its present leaf's, so that its skew stays.
+# 5 ps of its present leaf's and whose buffer lies within 60 um, so that
+# its skew stays. Where no such leaf exists, a buffer of the leaf's own
+# kind halfway along drives the sink alone. Leaves below the
+# crossing balance's early branches and leaf delays are left out, because a
+# load added there moves the crossing flops that they were set for (run 20:
+# a read-bank flop hung on an early clk_div2 leaf made a capture write-data
+# path miss hold in shift by 0.8 ps).
 set sink_block [ord::get_db_block]
 set sink_dbu   [$sink_block getDbUnitsPerMicron]
 set sink_reach [expr {60 * $sink_dbu}]
 
 # Leaf nets with their buffer, clock and arrival
-unset -nocomplain leaf_clock leaf_arrival leaf_place
+unset -nocomplain leaf_clock leaf_arrival leaf_place leaf_master
 set leaf_nets {}
 foreach net [$sink_block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
@@ -23,6 +29,16 @@ foreach net [$sink_block getNets] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} continue
+    set feed [$input getNet]
+    set above ""
+    if {$feed ne "NULL"} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set above [[$iterm getInst] getName] }
+        }
+    }
+    if {[string match early_* $above] || [string match crossing_delay* $above]} continue
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
     if {[llength $clocks] != 1} continue
@@ -31,6 +47,7 @@ foreach net [$sink_block getNets] {
     set leaf_clock($net) [lindex $clocks 0]
     set leaf_arrival($net) [expr {[$path arrival] * 1e12}]
     set leaf_place($net) [[$driver getInst] getLocation]
+    set leaf_master($net) [[[$driver getInst] getMaster] getName]
     lappend leaf_nets $net
 }
 
@@ -50,7 +67,7 @@ foreach net $leaf_nets {
             if {abs($leaf_arrival($other) - $leaf_arrival($net)) > 5.0} continue
             lassign $leaf_place($other) other_x other_y
             set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-            if {$other_distance >= $distance} continue
+            if {$other_distance > $sink_reach} continue
             if {$best eq "" || $other_distance < $best_distance} {
                 set best $other
                 set best_distance $other_distance
@@ -58,8 +75,17 @@ foreach net $leaf_nets {
         }
         set name [[$iterm getInst] getName]
         if {$best eq ""} {
-            puts [format "eco: %s kept on %s, %.1f um from its buffer, no leaf of %s within 5 ps is nearer" \
-                $name [$net getName] [expr {$distance / double($sink_dbu)}] $leaf_clock($net)]
+            set master $leaf_master($net)
+            set repeater_x [expr {($x + $driver_x) / 2.0 / $sink_dbu}]
+            set repeater_y [expr {($y + $driver_y) / 2.0 / $sink_dbu}]
+            set sink_pin [get_pins $name/[[$iterm getMTerm] getName]]
+            insert_buffer -buffer_cell $master -load_pins $sink_pin -buffer_name eco_clock_repeater_$moved_sinks \
+                -net_name eco_clock_net_$moved_sinks -location [list $repeater_x $repeater_y]
+            [$iterm getNet] setSigType CLOCK
+            incr moved_sinks
+            puts [format "eco: %s on %s, %.1f um from its buffer, driven by eco_clock_repeater_%d (%s) at (%.1f, %.1f)" \
+                $name [$net getName] [expr {$distance / double($sink_dbu)}] [expr {$moved_sinks - 1}] $master \
+                $repeater_x $repeater_y]
             continue
         }
         $iterm disconnect
@@ -70,4 +96,4 @@ foreach net $leaf_nets {
             [$best getName] [expr {$best_distance / double($sink_dbu)}] $leaf_arrival($best)]
     }
 }
-puts "eco: $moved_sinks clock sinks moved to a nearer leaf"
+puts "eco: $moved_sinks far clock sinks moved or given a repeater"

@@ -3,13 +3,13 @@
 # ============================================================================
 # The ECO routes the design again after its last hold repair, so a few hold
 # misses of a picosecond or so can remain. Each is mended by swapping the
-# launch register of a divided clock for its RVT twin, which has the same
-# footprint and pins, so no wire changes. Where the path starts at a port
-# (scan_in and other inputs in shift), the cells between the port and the
-# endpoint are swapped instead. The misses are read with the parasitics
-# that the extraction stage wrote from the same wires (ECO_SPEF). Run
-# through the flow's run target with ECO_DB, ECO_OUT, the fast corner alone
-# and ECO_SDC, one mode a session.
+# launch register of a divided clock, or in shift of any clock, for its RVT
+# twin, which has the same footprint and pins, so no wire changes. Where the
+# path starts at a port (scan_in and other inputs in shift), the cells
+# between the port and the endpoint are swapped instead. The misses are
+# read with the parasitics that the extraction stage wrote from the same
+# wires (ECO_SPEF). Run through the flow's run target with ECO_DB, ECO_OUT,
+# the fast corner alone and ECO_SDC, one mode a session.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -96,8 +96,11 @@ foreach sdc [list $::env(ECO_SDC)] {
             }
             continue
         }
+        # In shift every register launches on scan_clk, and a miss there is
+        # mended on its launch register too (run 20: a capture staging
+        # register to a bank write-data register, 0.8 ps).
         set clock [get_name [get_property $path startpoint_clock]]
-        if {$clock ni {clk_div2 clk_div4}} continue
+        if {$clock ni {clk_div2 clk_div4 scan_clk}} continue
         set inst   [sta::sta_to_db_inst [get_cells -of_objects $start]]
         set master [[$inst getMaster] getName]
         if {![string match *_ASAP7_75t_L $master] && ![string match *_ASAP7_75t_SL $master]} continue
