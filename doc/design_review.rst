@@ -171,9 +171,9 @@ R4-1   medium    A divider flop has the latest      Open. The divider flops shou
                  clk_rx leaf in arrival order and   stay out of the restitch, and
                  ends chain 27 (clk_div2) or 13     each scan_out gate should move
                  (clk_div4), so its QN drives the   beside its chain's new last
-                 scan_out gate over a long wire     flop. The flow of release 1.3
-                 (16.2 fF on the clk_div2 divider   (run 19) has the fault.
-                 net in run 19) around the buffer
+                 scan_out gate over a long wire     flop. The flow of releases 1.3
+                 (16.2 fF on the clk_div2 divider   and 1.4 (runs 19 and 20) has
+                 net in run 19) around the buffer   the fault.
                  that keeps the divider on its
                  root inverter alone. clk_div2
                  reaches its sinks about 13 ps

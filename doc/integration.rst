@@ -12,14 +12,14 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. Release 1.3 is a full-layer
-revision whose RTL carries the release 1.2 change (section 9). It was built
-and signed off as run 19 in the working checkout from commit 80d7ebd, and
-its views are those in views/. The release build of release 1.3 from a
-fresh clone has not been run, so release 1.2 (commit 0941560, one ``make
+The block is one flat ASAP7 hard macro. Release 1.4 is a full-layer
+revision that mends three RTL faults of release 1.3 (section 9). It was
+built and signed off as run 20 in the working checkout from commit 2e9e1eb,
+and its views are those in views/. Releases 1.3 and 1.4 have not been
+built from a fresh clone, so release 1.2 (commit 0941560, one ``make
 signoff`` in a fresh clone) stays the release that such a build has
 confirmed. Every figure in this document is marked with the run that gave
-it. Release 1.3 keeps the pins, the outline, the keep-out and the supply
+it. Release 1.4 keeps the pins, the outline, the keep-out and the supply
 straps of release 1.1, so the pin map, keep-out and M9 figures read on run
 9 still describe them.
 
@@ -171,10 +171,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below (``make port-report``).
 
 =========  ===================  ===================
-Pin        Run 19, SS           Run 19, FF
+Pin        Run 20, SS           Run 20, FF
 =========  ===================  ===================
-fr_clk     238 ps               145 ps
-fe_clk     306 ps               202 ps
+fr_clk     239 ps               146 ps
+fe_clk     303 ps               200 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -187,42 +187,42 @@ The budgets below are those of the functional constraints and the sign-off
 limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
-block's port registers, which was 134 ps after the pclk pin edge at SS in
-run 19. The slack columns give the worst slack of each group in run 19,
+block's port registers, which was 133 ps after the pclk pin edge at SS in
+run 20. The slack columns give the worst slack of each group in run 20,
 setup at SS and hold at FF, with extracted parasitics and 5% OCV
 (``make port-report``).
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 19      run 19
+                                                    run 20      run 20
                                                     (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    255.8       238.3
+rx_sample       clk_rx    pin    arrives 0.03 to    253.3       238.5
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1406.8      71.2
+fe_phase,       fe_clk    pin    output 1.45, hold  1417.6      65.8
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1099.8      10.0
+fr_data and     fr_clk    pin    output 1.6, hold   1116.0      8.1
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  515.9       29.6
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  428.6       22.0
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1329.2      132.4
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1373.5      122.1
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4626.7      32.5
-apb outputs     pclk      mean   output 4.5, hold   5035.9      50.6
+apb inputs      pclk      mean   input 4.5, min 0   4586.4      34.0
+apb outputs     pclk      mean   output 4.5, hold   5025.5      51.0
                                  0
-rst_n           async            one clk_rx period  746.0       cut
+rst_n           async            one clk_rx period  748.6       cut
                                  to the first
                                  synchronizer
-presetn         async            one pclk period    9945.3      cut
+presetn         async            one pclk period    9947.2      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 19 routed
+The slack figures were measured with OpenROAD on the run 20 routed
 database and its extraction, with the functional constraints. The setup
-slack of the ``mac_`` inputs fell from 744.3 ps (run 11) to 515.9 ps. Part
-of that comes from the release 1.2 change, under which those inputs also
-reach the write-back cancel flags through the skip compare and the APB
-grant, and the rest was not traced.
+slack of the ``mac_`` inputs fell from 744.3 ps (run 11) to 515.9 ps (run
+19) and 428.6 ps (run 20). Part of that comes from the release 1.2 change,
+under which those inputs also reach the write-back cancel flags through the
+skip compare and the APB grant, and the rest was not traced.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -301,11 +301,11 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
                                 clk_rx and pclk reach no register.
 ==========  =========  =======  ==============================================
 
-In test mode the clock gates are forced open. The 32 chains hold 6,433 scan
-flops in run 19, at most 216 to a chain (chain 4 holds 92, chain 0 holds 120,
-and the others 186 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
-chain mixes clock domains. Chains 14, 17, 19, 22, 25, 26, 28, 29 and 31
-invert the shifted data once. The shift simulation of run 19 passed through
+In test mode the clock gates are forced open. The 32 chains hold 6,434 scan
+flops in run 20, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
+and the others 187 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
+chain mixes clock domains. Chains 11, 14, 18, 20, 22, 25, 26, 28, 29 and 31
+invert the shifted data once. The shift simulation of run 20 passed through
 all 32 chains of the final netlist in 1,160 scan_clk cycles.
 
 In shift, scan_clk reaches the clk_div2 and clk_div4 trees through seven
@@ -324,25 +324,25 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 19 (mW)
+Group                    Run 20 (mW)
 =======================  ============
-clock tree               4.4
+clock tree               4.3
 sequential               10.6
-combinational            13.0
+combinational            13.1
 SRAM macros              33.0
 total, one copy          61.0
 total, eight copies      488
 =======================  ============
 
-The static IR drop of run 19, with an ideal supply at every M9 pin, is given
+The static IR drop of run 20, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ===================================  ======================
-Rail   Worst drop, run 19  Place                                Left of 3% for the top
+Rail   Worst drop, run 20  Place                                Left of 3% for the top
 =====  ==================  ===================================  ======================
-VDD    1.61% (11.3 mV)     placement buffer, (72.7, 105.6)      1.39%
-VSS    1.45% (10.2 mV)     clk_rx leaf buffer, (42.0, 83.2)     1.55%
+VDD    1.60% (11.2 mV)     clk_rx leaf buffer, (49.8, 34.8)     1.40%
+VSS    1.50% (10.5 mV)     clk_rx leaf buffer, (49.8, 34.6)     1.50%
 =====  ==================  ===================================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -369,10 +369,9 @@ its M8 mesh to the M9 straps outside the outline.
 9 Releases
 ==========
 
-Release 1.3 takes the release 1.2 change into the RTL and rebuilds the
-block from synthesis, so its database, netlist and views are new. Pins,
-outline, keep-out, supply straps and the LEF are those of release 1.1 and
-1.2. The views of the three releases are listed below.
+Releases 1.3 and 1.4 rebuild the block from synthesis, so their databases,
+netlists and views are new. Pins, outline, keep-out, supply straps and the
+LEF are those of release 1.1. The views of the releases are listed below.
 
 =================  =============================  ============================
 Release            Built from                     Views
@@ -382,10 +381,27 @@ Release            Built from                     Views
 1.2                commit 0941560, ``make         views/eco1/ at commit
                    signoff`` (release 1.1, then   0941560
                    the ECO)
-1.3                commit 80d7ebd (run 19)        views/
+1.3                commit 80d7ebd (run 19)        views/ at commit d1ae8f7
+1.4                commit 2e9e1eb (run 20)        views/
 =================  =============================  ============================
 
-For firmware, release 1.3 behaves as release 1.2, listed below.
+Release 1.4 mends three faults of release 1.3. For firmware it differs
+from release 1.3 as listed below.
+
+- A core reset asserted just before a burst's write-back leaves each
+  per-ONU entry with its presets or with the whole end value of the burst.
+  Release 1.3 could write the end gain and phase with both thresholds 0.
+- After presetn, every eye or capture read completes with a word of its
+  own address. A read that presetn cut is still served by its unit, and the
+  next read of that unit waits for it. Release 1.3 could return the cut
+  read's word, or never complete a capture read.
+- A loss of signal declared in the last groups before the next burst
+  starts, with its flag set before the slicer's switch edge, ends the old
+  burst: its last group carries fr_burst_end, STATUS.LOS is set, and its
+  statistics count a burst ended by loss of signal with its length.
+  Release 1.3 dropped such a loss of signal.
+
+Releases 1.3 and 1.4 take the release 1.2 change, listed below.
 
 - An APB write to an ONU's taps or thresholds entry, taken after the
   preset read of that ONU's burst in flight, is not overwritten by the
@@ -404,11 +420,11 @@ Section 3.1 of the Chaffinch-RXDSP Interface gives the outcome of every
 case. No register, address or reset value changed, and the ID register
 reads as in release 1.1.
 
-For the chip top, the release 1.3 views replace those of release 1.2 with
-no change of floorplan, power grid or pin routing. Release 1.3 was
-measured on run 19, with worst setup +9.1 ps (func, SS) and worst hold
-+2.97 ps (FF), against +17.5 and +1.94 ps in release 1.2, and holds 1,456
-hold buffers against 2,175.
+For the chip top, the release 1.4 views replace those of release 1.3 with
+no change of floorplan, power grid or pin routing. Release 1.4 was
+measured on run 20, with worst setup +7.1 ps (func, SS) and worst hold
++2.17 ps (FF), against +9.1 and +2.97 ps in release 1.3, and holds 1,372
+hold buffers against 1,456.
 
 10 Caveats
 ==========

@@ -34,6 +34,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 17   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 18   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 19   80d7ebd     GDS, sign-off    +9.1      0         +2.97      0         0       49,229  7,018.3
+20   2e9e1eb     GDS, sign-off    +7.1      0         +2.17      0         0       49,005  6,996.6
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -71,5 +72,11 @@ placement of its own synthesis. Its tree-stage trials and the three ECO
 passes that led to the committed flow are in "Run 19: Hold Buffers at
 Their Causes, Release 1.2 RTL", and its figures are those of the last
 pass.
+
+Run 20 is the build of release 1.4, which mends three RTL faults of
+release 1.3, from synthesis in the working checkout. Its first pass failed
+one clock transition at sign-off, and its ECO stage was changed twice; the
+figures are those of the third pass ("Run 20: Release 1.4, Three RTL Faults
+Mended").
 
 The run records are in this folder, one per run.
