@@ -259,13 +259,15 @@ module eyemon (
     end
   end
 
-  // The dwell goes into every memory word on clk_div4. dwell_rx changes
-  // only one edge after a clk_div4 edge, so the dwell never changes at a
-  // clk_div4 rise. It has no reset, because clk_div4 takes a core reset up
+  // The dwell goes into every memory word on clk_div4. It is loaded only at
+  // odd edges (rx_parity low before the edge), where clk_div4 never rises,
+  // so it never changes at a clk_div4 rise, not even when dwell_rx leaves
+  // its reset value. It has no reset, because clk_div4 takes a core reset up
   // to four edges after clk_rx, and a word written in between must carry
-  // the dwell of its own sweep.
+  // the dwell of its own sweep. A sweep starts at least two edges after
+  // dwell_rx takes a new EYE_DWELL, so an odd edge loads it first.
   always_ff @(posedge clk_rx) begin
-    if (~rst_rx & (state == IDLE)) begin
+    if (~rx_parity & ~rst_rx & (state == IDLE)) begin
       sweep_dwell <= (dwell_rx == 16'd0) ? 16'd1 : dwell_rx;
     end
   end
