@@ -9,18 +9,23 @@
 # at 50 to 55 um passed. A sink beyond 60 um moves to the leaf net of its
 # own clock whose buffer is nearest, among those whose arrival lies within
 # 5 ps of its present leaf's and whose buffer lies within 60 um, so that
-# its skew stays. Where no such leaf exists, a buffer of the leaf's own
-# kind halfway along drives the sink alone. Leaves below the
-# crossing balance's early branches and leaf delays are left out, because a
-# load added there moves the crossing flops that they were set for (run 20:
-# a read-bank flop hung on an early clk_div2 leaf made a capture write-data
-# path miss hold in shift by 0.8 ps).
+# its skew stays. Leaves below the crossing balance's early branches and
+# leaf delays take no moved sink, because a load added there moves the
+# crossing flops that they were set for (run 20: a read-bank flop hung on
+# an early clk_div2 leaf made a capture write-data path miss hold in shift
+# by 0.8 ps). Where no such leaf exists, a buffer of the leaf's own kind,
+# halfway between the leaf buffer and the sink, drives the sink alone and
+# is fed from the net that feeds the leaf buffer, so that the sink stays
+# one buffer below that net as before. A repeater fed from the leaf net
+# itself put a second buffer in the sink's path: in run 20 it clocked the
+# read-bank flop 31 ps after every other clk_div2 sink and the clock
+# report read 90.8 ps of clk_div2 skew at SS against 80.
 set sink_block [ord::get_db_block]
 set sink_dbu   [$sink_block getDbUnitsPerMicron]
 set sink_reach [expr {60 * $sink_dbu}]
 
-# Leaf nets with their buffer, clock and arrival
-unset -nocomplain leaf_clock leaf_arrival leaf_place leaf_master
+# Leaf nets with their buffer, feeding net, clock and arrival
+unset -nocomplain leaf_clock leaf_arrival leaf_place leaf_master leaf_feed leaf_candidate
 set leaf_nets {}
 foreach net [$sink_block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
@@ -38,7 +43,6 @@ foreach net [$sink_block getNets] {
             if {[$iterm isOutputSignal]} { set above [[$iterm getInst] getName] }
         }
     }
-    if {[string match early_* $above] || [string match crossing_delay* $above]} continue
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
     if {[llength $clocks] != 1} continue
@@ -48,6 +52,8 @@ foreach net [$sink_block getNets] {
     set leaf_arrival($net) [expr {[$path arrival] * 1e12}]
     set leaf_place($net) [[$driver getInst] getLocation]
     set leaf_master($net) [[[$driver getInst] getMaster] getName]
+    set leaf_feed($net) $feed
+    set leaf_candidate($net) [expr {!([string match early_* $above] || [string match crossing_delay* $above])}]
     lappend leaf_nets $net
 }
 
@@ -63,7 +69,7 @@ foreach net $leaf_nets {
 
         set best ""
         foreach other $leaf_nets {
-            if {$other eq $net || $leaf_clock($other) ne $leaf_clock($net)} continue
+            if {$other eq $net || !$leaf_candidate($other) || $leaf_clock($other) ne $leaf_clock($net)} continue
             if {abs($leaf_arrival($other) - $leaf_arrival($net)) > 5.0} continue
             lassign $leaf_place($other) other_x other_y
             set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
@@ -78,14 +84,20 @@ foreach net $leaf_nets {
             set master $leaf_master($net)
             set repeater_x [expr {($x + $driver_x) / 2.0 / $sink_dbu}]
             set repeater_y [expr {($y + $driver_y) / 2.0 / $sink_dbu}]
+            set feed $leaf_feed($net)
+            if {$feed eq "NULL"} {
+                error "eco: $name is [expr {$distance / double($sink_dbu)}] um from the buffer of [$net getName], which has no feeding net"
+            }
+            $iterm disconnect
+            $iterm connect $feed
             set sink_pin [get_pins $name/[[$iterm getMTerm] getName]]
             insert_buffer -buffer_cell $master -load_pins $sink_pin -buffer_name eco_clock_repeater_$moved_sinks \
                 -net_name eco_clock_net_$moved_sinks -location [list $repeater_x $repeater_y]
             [$iterm getNet] setSigType CLOCK
             incr moved_sinks
-            puts [format "eco: %s on %s, %.1f um from its buffer, driven by eco_clock_repeater_%d (%s) at (%.1f, %.1f)" \
+            puts [format "eco: %s on %s, %.1f um from its buffer, driven by eco_clock_repeater_%d (%s) at (%.1f, %.1f) from %s" \
                 $name [$net getName] [expr {$distance / double($sink_dbu)}] [expr {$moved_sinks - 1}] $master \
-                $repeater_x $repeater_y]
+                $repeater_x $repeater_y [$feed getName]]
             continue
         }
         $iterm disconnect
