@@ -146,7 +146,7 @@ routed-picture:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final
 # ----------------------------------------------------------------------------
-.PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt final views
+.PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt eco-hold-func eco-hold final views
 
 BACKEND_CORES := 12
 CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl flow/cts_sram.tcl flow/cts_scan_clock.tcl flow/scan_order.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
@@ -154,6 +154,7 @@ HOLD_INPUTS   = flow/backend.mk flow/hold.tcl
 GRT_INPUTS    = flow/backend.mk flow/route.tcl
 ROUTE_INPUTS  = flow/backend.mk
 ECO_INPUTS    = flow/backend.mk flow/eco.tcl flow/eco_clock_sinks.tcl flow/extract.tcl
+ECO_HOLD_INPUTS = flow/backend.mk flow/eco_hold.tcl flow/extract.tcl
 FINAL_INPUTS  = flow/backend.mk flow/layer_rc.tcl
 
 # The tree and setup repair see the slow corner alone, hold repair the fast
@@ -203,8 +204,7 @@ extract: eco
 
 # Hold misses left on the routed wires are mended by swapping launch
 # registers to RVT (flow/eco_vt.tcl), which changes no wire. Each mode
-# takes a session of its own, and the last one writes the database that
-# the final stage reads.
+# takes a session of its own.
 ECO_VT_RUN    = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl ECO_SPEF=$(ECO_SPEF)
 ECO_VT_INPUTS = flow/backend.mk flow/eco_vt.tcl
 
@@ -216,10 +216,29 @@ eco-vt-func: extract
 eco-vt: eco-vt-func
 	$(call run_stage,eco-vt,$(ECO_VT_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-vt-func,$(ECO_VT_RUN) \
 	    RUN_LOG_NAME_STEM=5_8_eco_vt_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
-	    ECO_DB=$(FLOW_RESULTS)/5_7_eco_vt_func.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb,5_route.odb)
+	    ECO_DB=$(FLOW_RESULTS)/5_7_eco_vt_func.odb ECO_OUT=$(FLOW_RESULTS)/5_8_eco_vt_shift.odb,5_8_eco_vt_shift.odb)
 
-final: eco-vt
-	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-vt,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+# Misses that the swaps leave are repaired on the routed wires' parasitics,
+# and only the nets whose pins changed are routed again (flow/eco_hold.tcl).
+# A session with nothing below the margin passes its database and
+# parasitics on unchanged. Each mode takes a session of its own, and the
+# last one writes the database that the final stage reads.
+ECO_HOLD_RUN = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
+
+eco-hold-func: eco-vt
+	$(call run_stage,eco-hold-func,$(ECO_HOLD_INPUTS) constraints/rxdsp_func.sdc,Design,eco-vt,$(ECO_HOLD_RUN) \
+	    RUN_LOG_NAME_STEM=5_9_eco_hold_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_8_eco_vt_shift.odb ECO_SPEF=$(ECO_SPEF) \
+	    ECO_OUT=$(FLOW_RESULTS)/5_9_eco_hold_func.odb ECO_OUT_SPEF=$(FLOW_RESULTS)/5_9_eco_hold_func.spef,5_9_eco_hold_func.odb)
+
+eco-hold: eco-hold-func
+	$(call run_stage,eco-hold,$(ECO_HOLD_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-hold-func,$(ECO_HOLD_RUN) \
+	    RUN_LOG_NAME_STEM=5_10_eco_hold_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_9_eco_hold_func.odb ECO_SPEF=$(FLOW_RESULTS)/5_9_eco_hold_func.spef \
+	    ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_OUT_SPEF=$(FLOW_RESULTS)/5_10_eco_hold_shift.spef,5_route.odb)
+
+final: eco-hold
+	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-hold,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
