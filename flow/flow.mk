@@ -146,7 +146,7 @@ routed-picture:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final
 # ----------------------------------------------------------------------------
-.PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt eco-hold-func eco-hold final views
+.PHONY: cts hold grt route eco-func eco extract eco-vt-func eco-vt eco-ss-func eco-ss-shift eco-ff-func eco-routed final views
 
 BACKEND_CORES := 12
 CTS_INPUTS    = flow/backend.mk flow/cts.tcl flow/cts_balance.tcl flow/cts_sram.tcl flow/cts_scan_clock.tcl flow/scan_order.tcl constraints/rxdsp_flow.sdc constraints/rxdsp_func.sdc
@@ -154,7 +154,7 @@ HOLD_INPUTS   = flow/backend.mk flow/hold.tcl
 GRT_INPUTS    = flow/backend.mk flow/route.tcl
 ROUTE_INPUTS  = flow/backend.mk
 ECO_INPUTS    = flow/backend.mk flow/eco.tcl flow/eco_clock_sinks.tcl flow/extract.tcl
-ECO_HOLD_INPUTS = flow/backend.mk flow/eco_hold.tcl flow/extract.tcl
+ECO_ROUTED_INPUTS = flow/backend.mk flow/eco_routed.tcl flow/extract.tcl
 FINAL_INPUTS  = flow/backend.mk flow/layer_rc.tcl
 
 # The tree and setup repair see the slow corner alone, hold repair the fast
@@ -218,27 +218,38 @@ eco-vt: eco-vt-func
 	    RUN_LOG_NAME_STEM=5_8_eco_vt_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
 	    ECO_DB=$(FLOW_RESULTS)/5_7_eco_vt_func.odb ECO_OUT=$(FLOW_RESULTS)/5_8_eco_vt_shift.odb,5_8_eco_vt_shift.odb)
 
-# Misses that the swaps leave are repaired on the routed wires' parasitics,
-# and only the nets whose pins changed are routed again (flow/eco_hold.tcl).
-# A session with nothing below the margin passes its database and
-# parasitics on unchanged. Each mode takes a session of its own, and the
-# last one writes the database that the final stage reads.
-ECO_HOLD_RUN = NUM_CORES=$(BACKEND_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
+# Misses that the swaps leave (setup, hold and transitions at SS, hold at
+# FF) are repaired on the routed wires' parasitics, and only the nets whose
+# pins changed are routed again (flow/eco_routed.tcl). Each corner and mode
+# takes a session of its own. The first three only place their repairs and
+# list the nets, and the last routes them and writes the database that the
+# final stage reads. A session with nothing to repair passes its database
+# on unchanged.
+ECO_ROUTED_RUN = NUM_CORES=$(BACKEND_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_routed.tcl ECO_SPEF=$(ECO_SPEF)
 
-eco-hold-func: eco-vt
-	$(call run_stage,eco-hold-func,$(ECO_HOLD_INPUTS) constraints/rxdsp_func.sdc,Design,eco-vt,$(ECO_HOLD_RUN) \
-	    RUN_LOG_NAME_STEM=5_9_eco_hold_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc \
-	    ECO_DB=$(FLOW_RESULTS)/5_8_eco_vt_shift.odb ECO_SPEF=$(ECO_SPEF) \
-	    ECO_OUT=$(FLOW_RESULTS)/5_9_eco_hold_func.odb ECO_OUT_SPEF=$(FLOW_RESULTS)/5_9_eco_hold_func.spef,5_9_eco_hold_func.odb)
+eco-ss-func: eco-vt
+	$(call run_stage,eco-ss-func,$(ECO_ROUTED_INPUTS) constraints/rxdsp_func.sdc,Design,eco-vt,$(ECO_ROUTED_RUN) \
+	    CORNERS=slow ECO_ROUTE=0 RUN_LOG_NAME_STEM=5_9_1_eco_ss_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_8_eco_vt_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_9_1_eco_ss_func.odb,5_9_1_eco_ss_func.odb)
 
-eco-hold: eco-hold-func
-	$(call run_stage,eco-hold,$(ECO_HOLD_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-hold-func,$(ECO_HOLD_RUN) \
-	    RUN_LOG_NAME_STEM=5_10_eco_hold_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
-	    ECO_DB=$(FLOW_RESULTS)/5_9_eco_hold_func.odb ECO_SPEF=$(FLOW_RESULTS)/5_9_eco_hold_func.spef \
-	    ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_OUT_SPEF=$(FLOW_RESULTS)/5_10_eco_hold_shift.spef,5_route.odb)
+eco-ss-shift: eco-ss-func
+	$(call run_stage,eco-ss-shift,$(ECO_ROUTED_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-ss-func,$(ECO_ROUTED_RUN) \
+	    CORNERS=slow ECO_ROUTE=0 RUN_LOG_NAME_STEM=5_9_2_eco_ss_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_9_1_eco_ss_func.odb ECO_OUT=$(FLOW_RESULTS)/5_9_2_eco_ss_shift.odb,5_9_2_eco_ss_shift.odb)
 
-final: eco-hold
-	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-hold,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+eco-ff-func: eco-ss-shift
+	$(call run_stage,eco-ff-func,$(ECO_ROUTED_INPUTS) constraints/rxdsp_func.sdc,Design,eco-ss-shift,$(ECO_ROUTED_RUN) \
+	    CORNERS=fast ECO_ROUTE=0 RUN_LOG_NAME_STEM=5_9_3_eco_ff_func ECO_SDC=$(CURDIR)/constraints/rxdsp_func.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_9_2_eco_ss_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_9_3_eco_ff_func.odb,5_9_3_eco_ff_func.odb)
+
+eco-routed: eco-ff-func
+	$(call run_stage,eco-routed,$(ECO_ROUTED_INPUTS) constraints/rxdsp_shift.sdc,Design,eco-ff-func,$(ECO_ROUTED_RUN) \
+	    CORNERS=fast ECO_ROUTE=1 RUN_LOG_NAME_STEM=5_9_4_eco_ff_shift ECO_SDC=$(CURDIR)/constraints/rxdsp_shift.sdc \
+	    ECO_DB=$(FLOW_RESULTS)/5_9_3_eco_ff_func.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	    ECO_OUT_SPEF=$(FLOW_RESULTS)/5_9_4_eco_ff_shift.spef,5_route.odb)
+
+final: eco-routed
+	$(call run_stage,final,$(FINAL_INPUTS),Design,eco-routed,NUM_CORES=$(BACKEND_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
