@@ -68,11 +68,21 @@ puts "eco_routed: before, $corner corner, [file tail $::env(ECO_SDC)], [llength 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set hold_misses [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+# The timer frees the paths of one search at the next, so each search is
+# read out at once.
+proc misses {kind delay} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max $::margin -group_path_count 1000 -endpoint_path_count 1] {
+        lappend found [format "%s %.1f ps at %s from %s" $kind [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    return $found
+}
+set hold_misses [misses hold min]
 set setup_misses {}
 set slew_misses 0
 if {$corner eq "slow"} {
-    set setup_misses [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    set setup_misses [misses setup max]
     set_max_transition $slew_limit [current_design]
     tee -quiet -variable slews { report_check_types -max_slew -violators }
     set_max_transition 320 [current_design]
@@ -83,12 +93,7 @@ if {$corner eq "slow"} {
         }
     }
 }
-foreach {kind paths} [list hold $hold_misses setup $setup_misses] {
-    foreach path $paths {
-        puts [format "eco_routed: %s %.1f ps at %s from %s" $kind [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-    }
-}
+foreach line [concat $hold_misses $setup_misses] { puts "eco_routed: $line" }
 puts "eco_routed: [llength $hold_misses] hold and [llength $setup_misses] setup endpoints below $margin ps,\
     $slew_misses pins over $slew_limit ps"
 
@@ -198,8 +203,8 @@ foreach name $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco_routed: $changed_cells cells new, moved or resized, wires of [llength $touched] nets removed"
-if {$repair && [llength $touched] == 0} {
-    error "eco_routed: endpoints below the margins and repair changed no net"
+if {[llength $hold_misses] + [llength $setup_misses] > 0 && [llength $touched] == 0} {
+    error "eco_routed: endpoints below the margin and repair changed no net"
 }
 
 # Nets listed by earlier sessions and still present
