@@ -136,8 +136,29 @@ foreach net [$block getNets] {
 
 remove_fillers
 if {$route ne "0"} {
+    # The global router takes a net again only when its pins differ from
+    # those it read at -start_incremental, and a net that an earlier
+    # session made has no guide for the detailed router. So one input pin
+    # of each listed net is taken off before the start and put back after
+    # it. Taking a pin off and back within the window changed nothing in
+    # run 21, whose first such route left the 18 new nets of the earlier
+    # sessions open.
+    set held {}
+    foreach name $listed {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                lappend held $iterm $net
+                break
+            }
+        }
+    }
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
+    foreach {iterm net} $held { $iterm connect $net }
+    puts "eco_routed: [expr {[llength $held] / 2}] listed nets marked for the global router"
 }
 
 if {$repair} {
@@ -229,16 +250,6 @@ if {$route eq "0"} {
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-# The global router takes a net again only when its pins change within
-# this session, so each listed net has one pin taken off and put back.
-foreach name $listed {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || $name in $touched} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-}
 if {$property ne "NULL"} { odb::dbProperty_destroy $property }
 puts "eco_routed: routing [llength $pending] nets"
 
@@ -252,6 +263,16 @@ foreach {variable flag} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_botto
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt -verbose 1 {*}$route_args
 check_antennas
+
+# Every signal net with two or more pins must have wires now.
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
+}
+if {[llength $open]} {
+    error "eco_routed: [llength $open] nets without wires after routing: [lrange $open 0 9]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
