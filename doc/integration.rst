@@ -14,7 +14,7 @@ on its own and the copies share only pclk and the APB fabric.
 
 The block is one flat ASAP7 hard macro. Release 1.4 is a full-layer
 revision that mends three RTL faults of release 1.3 (section 9). It was
-built and signed off as run 20 in the working checkout from commit 2e9e1eb,
+built and signed off as run 21 in the working checkout from commit 018cf5c,
 and its views are those in views/. Releases 1.3 and 1.4 have not been
 built from a fresh clone, so release 1.2 (commit 0941560, one ``make
 signoff`` in a fresh clone) stays the release that such a build has
@@ -171,10 +171,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below (``make port-report``).
 
 =========  ===================  ===================
-Pin        Run 20, SS           Run 20, FF
+Pin        Run 21, SS           Run 21, FF
 =========  ===================  ===================
-fr_clk     239 ps               146 ps
-fe_clk     303 ps               200 ps
+fr_clk     240 ps               146 ps
+fe_clk     315 ps               208 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -187,42 +187,42 @@ The budgets below are those of the functional constraints and the sign-off
 limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
-block's port registers, which was 133 ps after the pclk pin edge at SS in
-run 20. The slack columns give the worst slack of each group in run 20,
+block's port registers, which was 139 ps after the pclk pin edge at SS in
+run 21. The slack columns give the worst slack of each group in run 21,
 setup at SS and hold at FF, with extracted parasitics and 5% OCV
 (``make port-report``).
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 20      run 20
+                                                    run 21      run 21
                                                     (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    253.3       238.5
+rx_sample       clk_rx    pin    arrives 0.03 to    257.3       239.0
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1417.6      65.8
+fe_phase,       fe_clk    pin    output 1.45, hold  1387.9      54.6
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1116.0      8.1
+fr_data and     fr_clk    pin    output 1.6, hold   1111.9      5.7
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  428.6       22.0
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  759.1       30.7
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1373.5      122.1
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1421.4      101.3
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4586.4      34.0
-apb outputs     pclk      mean   output 4.5, hold   5025.5      51.0
+apb inputs      pclk      mean   input 4.5, min 0   4700.8      37.4
+apb outputs     pclk      mean   output 4.5, hold   5032.7      52.7
                                  0
-rst_n           async            one clk_rx period  748.6       cut
+rst_n           async            one clk_rx period  750.8       cut
                                  to the first
                                  synchronizer
-presetn         async            one pclk period    9947.2      cut
+presetn         async            one pclk period    9950.7      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 20 routed
+The slack figures were measured with OpenROAD on the run 21 routed
 database and its extraction, with the functional constraints. The setup
-slack of the ``mac_`` inputs fell from 744.3 ps (run 11) to 515.9 ps (run
-19) and 428.6 ps (run 20). Part of that comes from the release 1.2 change,
-under which those inputs also reach the write-back cancel flags through the
-skip compare and the APB grant, and the rest was not traced.
+slack of the ``mac_`` inputs was 744.3 ps in run 11, 515.9 ps in run 19,
+428.6 ps in run 20 and 759.1 ps in run 21. Since release 1.2 those inputs
+also reach the write-back cancel flags through the skip compare and the APB
+grant. The differences between the runs were not traced.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -302,10 +302,10 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
 ==========  =========  =======  ==============================================
 
 In test mode the clock gates are forced open. The 32 chains hold 6,434 scan
-flops in run 20, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
+flops in run 21, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
 and the others 187 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
-chain mixes clock domains. Chains 11, 14, 18, 20, 22, 25, 26, 28, 29 and 31
-invert the shifted data once. The shift simulation of run 20 passed through
+chain mixes clock domains. Chains 9, 14, 17, 19, 22, 25, 26, 28, 29 and 31
+invert the shifted data once. The shift simulation of run 21 passed through
 all 32 chains of the final netlist in 1,160 scan_clk cycles.
 
 In shift, scan_clk reaches the clk_div2 and clk_div4 trees through seven
@@ -324,25 +324,25 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 20 (mW)
+Group                    Run 21 (mW)
 =======================  ============
-clock tree               4.3
+clock tree               4.4
 sequential               10.6
-combinational            13.1
+combinational            13.2
 SRAM macros              33.0
-total, one copy          61.0
-total, eight copies      488
+total, one copy          61.2
+total, eight copies      490
 =======================  ============
 
-The static IR drop of run 20, with an ideal supply at every M9 pin, is given
+The static IR drop of run 21, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ===================================  ======================
-Rail   Worst drop, run 20  Place                                Left of 3% for the top
+Rail   Worst drop, run 21  Place                                Left of 3% for the top
 =====  ==================  ===================================  ======================
-VDD    1.60% (11.2 mV)     clk_rx leaf buffer, (49.8, 34.8)     1.40%
-VSS    1.50% (10.5 mV)     clk_rx leaf buffer, (49.8, 34.6)     1.50%
+VDD    1.52% (10.6 mV)     clk_div2 tree buffer, (82.8, 131.5)  1.48%
+VSS    1.46% (10.2 mV)     clk_div2 tree buffer, (82.8, 131.8)  1.54%
 =====  ==================  ===================================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -382,7 +382,7 @@ Release            Built from                     Views
                    signoff`` (release 1.1, then   0941560
                    the ECO)
 1.3                commit 80d7ebd (run 19)        views/ at commit d1ae8f7
-1.4                commit 2e9e1eb (run 20)        views/
+1.4                commit 018cf5c (run 21)        views/
 =================  =============================  ============================
 
 Release 1.4 mends three faults of release 1.3. For firmware it differs
@@ -422,8 +422,8 @@ reads as in release 1.1.
 
 For the chip top, the release 1.4 views replace those of release 1.3 with
 no change of floorplan, power grid or pin routing. Release 1.4 was
-measured on run 20, with worst setup +7.1 ps (func, SS) and worst hold
-+2.17 ps (FF), against +9.1 and +2.97 ps in release 1.3, and holds 1,372
+measured on run 21, with worst setup +8.4 ps (func, SS) and worst hold
++5.7 ps (FF), against +9.1 and +2.97 ps in release 1.3, and holds 1,377
 hold buffers against 1,456.
 
 10 Caveats

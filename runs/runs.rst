@@ -35,6 +35,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 18   f537bb3     ECO, sign-off    +17.5     0         +1.94      n/a       0       49,959  7,085.8
 19   80d7ebd     GDS, sign-off    +9.1      0         +2.97      0         0       49,229  7,018.3
 20   2e9e1eb     GDS, sign-off    +7.1      0         +2.17      0         0       49,005  6,996.6
+21   018cf5c     GDS, sign-off    +8.4      0         +5.67      0         0       49,219  7,017.4
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -78,5 +79,13 @@ release 1.3, from synthesis in the working checkout. Its first pass failed
 one clock transition at sign-off, and its ECO stage was changed twice; the
 figures are those of the third pass ("Run 20: Release 1.4, Three RTL Faults
 Mended").
+
+Run 21 rebuilds release 1.4 from synthesis in the working checkout after
+the eye dwell change, with a new ECO stage that repairs the misses left on
+the routed wires at SS and FF and routes only the changed nets. Its first
+two passes failed sign-off (one shift hold miss in the flow, then setup,
+shift hold at SS and TT and one transition), and the figures are those of
+the third pass ("Run 21: Release 1.4, Eye Dwell and ECO on Routed
+Wires").
 
 The run records are in this folder, one per run.
