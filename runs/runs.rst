@@ -36,6 +36,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 19   80d7ebd     GDS, sign-off    +9.1      0         +2.97      0         0       49,229  7,018.3
 20   2e9e1eb     GDS, sign-off    +7.1      0         +2.17      0         0       49,005  6,996.6
 21   018cf5c     GDS, sign-off    +8.4      0         +5.67      0         0       49,219  7,017.4
+22   d117567     GDS, sign-off    +7.3      0         +2.92      0         0       49,270  7,019.9
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -87,5 +88,10 @@ two passes failed sign-off (one shift hold miss in the flow, then setup,
 shift hold at SS and TT and one transition), and the figures are those of
 the third pass ("Run 21: Release 1.4, Eye Dwell and ECO on Routed
 Wires").
+
+Run 22 is the build of release 1.5, which mends the statistics length of
+long bursts, from synthesis in the working checkout with the flow of run
+21. Its first pass gave SIGNOFF PASS ("Run 22: Release 1.5, Statistics
+Length of Long Bursts").
 
 The run records are in this folder, one per run.

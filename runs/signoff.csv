@@ -4,19 +4,19 @@ rxdsp,bench_sustained_end_ns,19331
 rxdsp,bench_sustained_start_ns,2890
 rxdsp,bench_symbols_per_cycle,20
 rxdsp,bench_threshold_loop_cycles,5
-rxdsp,cell_area_um2,7017.37
+rxdsp,cell_area_um2,7019.93
 rxdsp,core_area_um2,23027.9
 rxdsp,die_area_um2,23359
 rxdsp,excepted_endpoints,184
 rxdsp,exceptions,19
-rxdsp,hold_slack_ns,0.005667
+rxdsp,hold_slack_ns,0.002923
 rxdsp,max_delays_ns,14.0188
 rxdsp,period_ns,0.803755
-rxdsp,power_mw,61.2267
-rxdsp,setup_slack_ns,0.008351
-rxdsp,synth_cells,48546
+rxdsp,power_mw,61.1477
+rxdsp,setup_slack_ns,0.00732
+rxdsp,synth_cells,48594
 rxdsp,timed_endpoints,27118
-rxdsp,wire_length_um,304698
+rxdsp,wire_length_um,303819
 rxdsp_eco1,bench_preset_load_cycles,3
 rxdsp_eco1,bench_sustained_end_ns,19331
 rxdsp_eco1,bench_sustained_start_ns,2890
