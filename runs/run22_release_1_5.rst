@@ -120,7 +120,9 @@ rose from 358 to 432 buffers with the misses. The setup slack of the
   (signoff/pending).
 - No run reaches a length of exactly 65,535 or 65,536 groups, and no run
   ends a burst of 131,072 groups or more by loss of signal. Each would add
-  about 200 to 400 us to a bench run.
+  about 200 to 400 us to a bench run. The long burst's test checks the
+  framer's valid and flag bits but not its data, and ONU 7's burst is
+  still running when the run ends.
 - The divider flops still end two scan chains (design review R4-1): in run
   22, u_clkrst.div4_q ends chain 11 and u_clkrst.div2_q chain 27.
 - No fresh-clone build of release 1.5 was run.
