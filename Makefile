@@ -17,10 +17,14 @@ help:
 	@echo "early     sign-off constraint and tap checks on the placed database"
 	@echo "ci        what continuous integration runs"
 	@echo "views     GDS, LEF, Liberty, netlist, SPEF and SDC of the routed design"
-	@echo "signoff   rebuild to GDS, run the sign-off command and every own check"
+	@echo "signoff   rebuild to GDS, run the sign-off command and every own check, the ECO's too"
+	@echo "eco2-bench  sign-off lock, design and bench checks of the ECO's patched copy"
+	@echo "eco2-final  the statistics length ECO on the routed release 1.4 database, to GDS"
+	@echo "eco2-signoff  views, sign-off command and own checks of the ECO"
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Model cases
@@ -54,7 +58,8 @@ early: gplace
 # and reported, and any one fails the run.
 ci:
 	@mkdir -p build; \
-	( $(MAKE) --no-print-directory function > build/ci-function.log 2>&1; echo $$? > build/ci-function.rc ) & \
+	( $(MAKE) --no-print-directory function > build/ci-function.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory eco2-bench >> build/ci-function.log 2>&1 || status=1; echo $$status > build/ci-function.rc ) & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
@@ -109,11 +114,17 @@ $(OWN_BUILD)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift reset-fourstate reset-phase crossing-race clock-report crossing-report crossing-doc floorplan-final liberty-ports own-self-test own-cases handoff-cases
 
-signoff: views
+# The ECO's sign-off (eco/eco2.mk) runs beside the release 1.4 level's, and
+# its log follows.
+signoff: views eco2-views
 	@status=0; \
+	( $(MAKE) --no-print-directory eco2-signoff-checks > build/eco2-signoff.log 2>&1; echo $$? > build/eco2-signoff.rc ) & \
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait; \
+	cat build/eco2-signoff.log; \
+	[ "$$(cat build/eco2-signoff.rc)" = 0 ] || { echo "signoff: eco2-signoff failed"; status=1; }; \
 	echo "signoff: sign-off command and own checks status $$status"; \
 	exit $$status

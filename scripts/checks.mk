@@ -107,7 +107,7 @@ own-cases:
 # ----------------------------------------------------------------------------
 # Written from the two corner reports of crossing-report, which must be newer
 # than the database that they name.
-CROSSING_DOC := doc/crossing_report.rst
+CROSSING_DOC ?= $(CHECKS_BUILD)/crossing_report.rst
 
 .PHONY: crossing-doc liberty-ports handoff-cases
 
