@@ -12,22 +12,22 @@ per clk_div4 cycle to the framer. The OLT places eight copies, one for each
 port. A copy has no port that relates it to another, so every copy is timed
 on its own and the copies share only pclk and the APB fabric.
 
-The block is one flat ASAP7 hard macro. Release 1.5 is a full-layer
-revision that mends one RTL fault of release 1.4 (section 9). It was
-built and signed off as run 22 in the working checkout from commit d117567,
-and its views are those in views/. Releases 1.3 to 1.5 have not been
-built from a fresh clone, so release 1.2 (commit 0941560, one ``make
-signoff`` in a fresh clone) stays the release that such a build has
-confirmed. Every figure in this document is marked with the run that gave
-it. Release 1.5 keeps the pins, the outline, the keep-out and the supply
-straps of release 1.1, so the pin map, keep-out and M9 figures read on run
-9 still describe them.
+The block is one flat ASAP7 hard macro. Release 1.5 mends one RTL fault
+of release 1.4 (section 9) by an ECO on the routed release 1.4 database
+(run 23). Its views are those in views/eco2/, and its GDS, netlist and
+SPEF are written by ``make eco2-views``. The release 1.4 database under it
+was built again from the committed sources for that run. Every figure in
+this document is marked with the run that gave it. Release 1.5 keeps the
+pins, the outline, the keep-out and the supply straps of release 1.1, so
+the pin map, keep-out and M9 figures read on run 9 still describe them.
 
 2 Hand-off views
 ================
 
-``make views`` writes the hand-off views into ``build/views`` from the routed
-database. They are listed below.
+``make eco2-views`` writes the hand-off views of release 1.5 into
+``build/eco2/views`` from the ECO's routed database, and ``make views``
+writes those of the release 1.4 database under it into ``build/views``.
+They are listed below.
 
 =====================  ======================================================
 File                   Content
@@ -171,10 +171,10 @@ The delay from the clk_rx pin edge to the forwarded clock at its pin, on the
 early path with 5% OCV, is given below (``make port-report``).
 
 =========  ===================  ===================
-Pin        Run 22, SS           Run 22, FF
+Pin        Run 23, SS           Run 23, FF
 =========  ===================  ===================
-fr_clk     239 ps               146 ps
-fe_clk     311 ps               206 ps
+fr_clk     240 ps               146 ps
+fe_clk     315 ps               208 ps
 =========  ===================  ===================
 
 Both forwarded clocks stop low while the divider is held during a core reset
@@ -188,41 +188,37 @@ limits. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R and each
 output to see 10 fF. A budget marked "pin" counts from the clock edge at the
 block pin. A budget marked "mean" counts from the mean clock arrival at the
 block's port registers, which was 139 ps after the pclk pin edge at SS in
-run 22. The slack columns give the worst slack of each group in run 22,
+run 23. The slack columns give the worst slack of each group in run 23,
 setup at SS and hold at FF, with extracted parasitics and 5% OCV
 (``make port-report``).
 
 ==============  ========  =====  =================  ==========  ==========
 Ports           Clock     From   Budget (ns)        Setup,      Hold,
-                                                    run 22      run 22
+                                                    run 23      run 23
                                                     (ps)        (ps)
 ==============  ========  =====  =================  ==========  ==========
-rx_sample       clk_rx    pin    arrives 0.03 to    263.3       235.6
+rx_sample       clk_rx    pin    arrives 0.03 to    257.0       239.3
                                  0.33 after the
                                  edge
-fe_phase,       fe_clk    pin    output 1.45, hold  1410.8      61.6
+fe_phase,       fe_clk    pin    output 1.45, hold  1387.9      54.6
 fe_gain                          0
-fr_data and     fr_clk    pin    output 1.6, hold   1104.6      2.9
+fr_data and     fr_clk    pin    output 1.6, hold   1111.9      5.6
 flags                            0.1
-mac_ann_valid,  fr_clk    pin    input 1.45, min 0  580.5       32.4
+mac_ann_valid,  fr_clk    pin    input 1.45, min 0  759.0       30.6
 _onu, _offset
-mac_ann_ready   fr_clk    pin    output 1.45, hold  1356.0      125.8
+mac_ann_ready   fr_clk    pin    output 1.45, hold  1421.3      101.2
                                  0
-apb inputs      pclk      mean   input 4.5, min 0   4715.4      32.2
-apb outputs     pclk      mean   output 4.5, hold   5031.8      52.4
+apb inputs      pclk      mean   input 4.5, min 0   4700.9      37.4
+apb outputs     pclk      mean   output 4.5, hold   5032.6      52.7
                                  0
-rst_n           async            one clk_rx period  749.0       cut
+rst_n           async            one clk_rx period  750.8       cut
                                  to the first
                                  synchronizer
 presetn         async            one pclk period    9950.7      cut
 ==============  ========  =====  =================  ==========  ==========
 
-The slack figures were measured with OpenROAD on the run 22 routed
-database and its extraction, with the functional constraints. The setup
-slack of the ``mac_`` inputs was 744.3 ps in run 11, 515.9 ps in run 19,
-428.6 ps in run 20, 759.1 ps in run 21 and 580.5 ps in run 22. Since release 1.2 those inputs
-also reach the write-back cancel flags through the skip compare and the APB
-grant. The differences between the runs were not traced.
+The slack figures were measured with OpenROAD on the run 23 routed
+database and its extraction, with the functional constraints.
 
 An output budget is the time that the far end needs before its capturing
 edge, and an output hold is the time for which the far end needs the data
@@ -302,10 +298,10 @@ shift       1          1        every flop on scan_clk, dividers bypassed.
 ==========  =========  =======  ==============================================
 
 In test mode the clock gates are forced open. The 32 chains hold 6,434 scan
-flops in run 22, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
+flops in run 23, at most 216 to a chain (chain 5 holds 92, chain 0 holds 120,
 and the others 187 to 216). Chain i runs from scan_in[i] to scan_out[i]. No
-chain mixes clock domains. Chains 9, 14, 17, 19, 22, 24, 26, 28, 29 and 31
-invert the shifted data once. The shift simulation of run 22 passed through
+chain mixes clock domains. Chains 9, 14, 17, 19, 22, 25, 26, 28, 29 and 31
+invert the shifted data once. The shift simulation of run 23 passed through
 all 32 chains of the final netlist in 1,160 scan_clk cycles.
 
 In shift, scan_clk reaches the clk_div2 and clk_div4 trees through seven
@@ -324,25 +320,25 @@ The power of one copy at the functional workload of the testbench (TT,
 so every figure here is an estimate.
 
 =======================  ============
-Group                    Run 22 (mW)
+Group                    Run 23 (mW)
 =======================  ============
-clock tree               4.5
+clock tree               4.6
 sequential               10.6
 combinational            13.0
 SRAM macros              33.0
-total, one copy          61.1
-total, eight copies      489
+total, one copy          61.2
+total, eight copies      490
 =======================  ============
 
-The static IR drop of run 22, with an ideal supply at every M9 pin, is given
+The static IR drop of run 23, with an ideal supply at every M9 pin, is given
 below. The SRAMs were counted at 3 mW for each 256x64 memory and 1 mW for
 each other memory.
 
 =====  ==================  ===================================  ======================
-Rail   Worst drop, run 22  Place                                Left of 3% for the top
+Rail   Worst drop, run 23  Place                                Left of 3% for the top
 =====  ==================  ===================================  ======================
-VDD    1.68% (11.8 mV)     clk_rx tree buffer, (82.0, 132.6)    1.32%
-VSS    1.39% (9.7 mV)      clk_rx tree buffer, (82.0, 132.8)    1.61%
+VDD    1.52% (10.6 mV)     clk_div2 tree buffer, (82.8, 131.5)  1.48%
+VSS    1.46% (10.2 mV)     clk_div2 tree buffer, (82.8, 131.8)  1.54%
 =====  ==================  ===================================  ======================
 
 The drops of the block and of the chip grid add, so the top's drop up to the
@@ -369,9 +365,11 @@ its M8 mesh to the M9 straps outside the outline.
 9 Releases
 ==========
 
-Releases 1.3 to 1.5 rebuild the block from synthesis, so their databases,
-netlists and views are new. Pins, outline, keep-out, supply straps and the
-LEF are those of release 1.1. The views of the releases are listed below.
+Releases 1.3 and 1.4 rebuild the block from synthesis, so their
+databases, netlists and views are new. Release 1.5 is an ECO on the routed
+release 1.4 database, as release 1.2 was on that of release 1.1. Pins,
+outline, keep-out, supply straps and the LEF are those of release 1.1. The
+views of the releases are listed below.
 
 =================  =============================  ============================
 Release            Built from                     Views
@@ -383,7 +381,8 @@ Release            Built from                     Views
                    the ECO)
 1.3                commit 80d7ebd (run 19)        views/ at commit d1ae8f7
 1.4                commit 018cf5c (run 21)        views/ at commit 2604956
-1.5                commit d117567 (run 22)        views/
+1.5                release 1.4, then the ECO of   views/eco2/
+                   eco/eco2.mk (run 23)
 =================  =============================  ============================
 
 Release 1.5 mends one fault of release 1.4. For firmware it differs from
@@ -430,10 +429,9 @@ case. No register, address or reset value changed, and the ID register
 reads as in release 1.1.
 
 For the chip top, the release 1.5 views replace those of release 1.4 with
-no change of floorplan, power grid or pin routing. Release 1.5 was
-measured on run 22, with worst setup +7.3 ps (func, SS) and worst hold
-+2.9 ps (FF, fr_data output hold), against +8.4 and +5.7 ps in release
-1.4, and holds 1,461 hold buffers against 1,377.
+no change of floorplan, power grid or pin routing. The ECO added 26 gates
+beside the burst controller and no hold buffer, and the Liberty arcs of
+the two releases differ by about 0.02 ps.
 
 10 Caveats
 ==========

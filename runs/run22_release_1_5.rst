@@ -128,3 +128,14 @@ rose from 358 to 432 buffers with the misses. The setup slack of the
 - No fresh-clone build of release 1.5 was run.
 - The bench limits and the weaknesses listed in the run 20 record stand,
   except the statistics length, which this run mends.
+
+5 Outcome
+=========
+
+The signed crossing targets and the hold-buffer targets stand open after
+three attempts, and the requirements let a release go on only from the
+best routed database for such targets. Run 22 fell below run 21 on each
+of them, so release 1.5 was made again as an ECO on the run 21 database
+("Run 23: Release 1.5, Statistics Length ECO on the Release 1.4
+Database"), and this run's views and documents were replaced by that
+run's.

@@ -37,6 +37,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 20   2e9e1eb     GDS, sign-off    +7.1      0         +2.17      0         0       49,005  6,996.6
 21   018cf5c     GDS, sign-off    +8.4      0         +5.67      0         0       49,219  7,017.4
 22   d117567     GDS, sign-off    +7.3      0         +2.92      0         0       49,270  7,019.9
+23   f5ee0f5     ECO, sign-off    +8.4      0         +5.64      n/a       0       49,245  7,019.6
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -89,9 +90,18 @@ shift hold at SS and TT and one transition), and the figures are those of
 the third pass ("Run 21: Release 1.4, Eye Dwell and ECO on Routed
 Wires").
 
-Run 22 is the build of release 1.5, which mends the statistics length of
-long bursts, from synthesis in the working checkout with the flow of run
-21. Its first pass gave SIGNOFF PASS ("Run 22: Release 1.5, Statistics
+Run 22 built the statistics length mend from synthesis in the working
+checkout with the flow of run 21. Its first pass gave SIGNOFF PASS, but it
+fell below run 21 on the signed crossing targets and the hold buffers, so
+release 1.5 is the ECO of run 23 instead ("Run 22: Release 1.5, Statistics
 Length of Long Bursts").
+
+Run 23 is release 1.5 as an ECO on the routed release 1.4 database, which
+it rebuilt from the committed sources of commit cddbae9 (in the working
+checkout from a copy of run 21's stages up to the Vt swap, and in a fresh
+clone from synthesis, both equal to run 21). Like runs 17 and 18, its
+global route was incremental, and its DRC column counts the router's
+markers after the ECO's detailed route ("Run 23: Release 1.5, Statistics
+Length ECO on the Release 1.4 Database").
 
 The run records are in this folder, one per run.
