@@ -203,7 +203,7 @@ crossing-race:
 	scripts/crossing_race.sh --rtl
 
 reset-result: reset-phase
-	$(PYTHON) scripts/reset_result.py --build $(or $(OWNCHECKS_BUILD),$(OWN_BUILD)) --netlist $(NETLIST) \
+	$(PYTHON) scripts/reset_result.py --build $(patsubst $(CURDIR)/%,%,$(or $(OWNCHECKS_BUILD),$(OWN_BUILD))) --netlist $(NETLIST) \
 	    --run "$(RUN_NUMBER)" --commit "$(RUN_COMMIT)" --out $(RESET_DOC)
 
 # ----------------------------------------------------------------------------

@@ -191,7 +191,11 @@ registers inside the burst controller.
 `make hold-buffers`, `make hold-classes`, `make setup-classes` and `make
 port-report` print the hold buffers by class, the hold endpoints and worst
 hold path per class, the worst setup path per class, and the port slacks
-and forwarded-clock latencies, for the run records. `build/` holds every
+and forwarded-clock latencies, for the run records. `make
+eco2-hold-buffers` and `make eco2-port-report` give the same for the
+ECO's database. `make eco2-reset-result` writes doc/reset_result.rst from
+the ECO's netlist, and `make eco2-picture` writes the routed picture into
+build/eco2/flow. `build/` holds every
 generated result and is not committed. Each flow stage runs again only when
 the content of its inputs changes. The thread counts are pinned in the
 makefiles (4 up to placement, 12 from the tree on), since a stage repeats
