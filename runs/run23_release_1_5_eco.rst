@@ -29,9 +29,10 @@ The release 1.4 database was built again from the committed sources. In
 the working checkout the stages up to the Vt swap were taken from a copy
 of the run 21 build folder, since their inputs had the same content (make
 kept each by its digest), and the routed-wire stage and the final stage
-ran again. That stage made the repairs of run 21 again (10 shift hold
-buffers at SS and 32 nets routed), and the hold-buffer count of the
-database equals run 21's in every class:
+ran again. That stage made the repairs of run 21 again (at SS, 8
+buffers on 4 nets in func and 10 shift hold buffers, then 32 nets
+routed), and the hold-buffer count of the database equals run 21's in
+every class:
 
 =====================================  ========
 Class (``make hold-buffers``)          Buffers
