@@ -1,5 +1,5 @@
 diff --git a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
-index 1ebd85a..a1ad4a9 100644
+index 635e085..e904ec8 100644
 --- a/tb/rxdsp_tb.sv
 +++ b/tb/rxdsp_tb.sv
 @@ -1959,6 +1959,99 @@ module rxdsp_tb;
@@ -102,7 +102,7 @@ index 1ebd85a..a1ad4a9 100644
    // --------------------------------------------------------------------------
    // Threshold loop
    // --------------------------------------------------------------------------
-@@ -5324,7 +5417,7 @@ module rxdsp_tb;
+@@ -5393,7 +5486,7 @@ module rxdsp_tb;
        "workload":   return 200.0;
        "same_onu":   return 100.0;
        "offsets":    return 300.0;
@@ -111,7 +111,7 @@ index 1ebd85a..a1ad4a9 100644
        "threshold":  return 40.0;
        "apb":        return 200.0;
        "capture":    return 400.0;
-@@ -5342,6 +5435,7 @@ module rxdsp_tb;
+@@ -5411,6 +5504,7 @@ module rxdsp_tb;
        "loss": begin
          test_model_case(name);
          losses_before_next_start();

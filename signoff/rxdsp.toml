@@ -118,3 +118,17 @@ built     = "build/views/rxdsp_slow.lib"
 [[rebuilt]]
 committed = "views/rxdsp_fast.lib"
 built     = "build/views/rxdsp_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# An eye count that loses bit 19 at each add. Only the largest dwell of bench
+# run eye takes a count past 2^19.
+
+[[fault]]
+patch = "tests/cases/eye_upper_count_bit19.patch"
+fails = "bench:run/test=eye"
+
+[[fault]]
+patch = "tests/cases/eye_lower_count_bit19.patch"
+fails = "bench:run/test=eye"

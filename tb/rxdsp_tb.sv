@@ -4196,7 +4196,7 @@ module rxdsp_tb;
   endtask
 
   function automatic logic [63:0] eye_entry(input int bin, input int words, input bit upper_memory,
-                                            input int z [20]);
+                                            input int z [20], input int onu);
     int  offset;
     int  count;
     bit  upper;
@@ -4204,11 +4204,12 @@ module rxdsp_tb;
     offset = 2 * bin - 128;
     count  = 0;
     for (int lane = 0; lane < 20; lane++) begin
-      upper = (z[lane] >= onu_hi[77]);
-      lower = (z[lane] < onu_lo[77]) && !upper;
+      upper = (z[lane] >= onu_hi[onu]);
+      lower = (z[lane] < onu_lo[onu]) && !upper;
       if (upper_memory && (z[lane] >= offset) != upper) count += words;
       if (!upper_memory && (z[lane] < offset) != lower) count += words;
     end
+    if (count > 20'hF_FFFF) count = 20'hF_FFFF;
     return {16'h0, 16'(words), 12'h0, 20'(count)};
   endfunction
 
@@ -4244,16 +4245,17 @@ module rxdsp_tb;
       if (bin > 127) break;
       for (int r = 0; r < 3; r++) begin
         read64(((r == 1) ? EYE_LOWER_BASE : EYE_UPPER_BASE) + 16'(8 * bin), word);
-        if ((word & mask) === eye_entry(bin, dwell, r != 1, new_z)) begin
+        if ((word & mask) === eye_entry(bin, dwell, r != 1, new_z, 77)) begin
           state[r] = 1;
           new_count++;
-        end else if ((word & mask) === eye_entry(bin, old_words, r != 1, old_z)) begin
+        end else if ((word & mask) === eye_entry(bin, old_words, r != 1, old_z, 77)) begin
           state[r] = 0;
           old_count++;
         end else begin
           state[r] = -1;
           fail($sformatf("eye %s bin %0d read %h during a sweep, old %h, new %h", (r == 1) ? "lower" : "upper",
-                         bin, word, eye_entry(bin, old_words, r != 1, old_z), eye_entry(bin, dwell, r != 1, new_z)));
+                         bin, word, eye_entry(bin, old_words, r != 1, old_z, 77),
+                         eye_entry(bin, dwell, r != 1, new_z, 77)));
         end
         if (state[r] == 1 && transfer_end_ns < start_ns + (bin + 1) * dwell * rx_period) begin
           fail($sformatf("eye bin %0d shows the new word before its dwell can have ended", bin));
@@ -4274,13 +4276,77 @@ module rxdsp_tb;
     end
     for (int b = 0; b < 128; b += 9) begin
       read64(EYE_UPPER_BASE + 16'(8 * b), word);
-      if ((word & mask) !== eye_entry(b, dwell, 1'b1, new_z)) fail($sformatf("eye upper bin %0d %h after the sweep", b, word));
+      if ((word & mask) !== eye_entry(b, dwell, 1'b1, new_z, 77)) fail($sformatf("eye upper bin %0d %h after the sweep", b, word));
       read64(EYE_LOWER_BASE + 16'(8 * b), word);
-      if ((word & mask) !== eye_entry(b, dwell, 1'b0, new_z)) fail($sformatf("eye lower bin %0d %h after the sweep", b, word));
+      if ((word & mask) !== eye_entry(b, dwell, 1'b0, new_z, 77)) fail($sformatf("eye lower bin %0d %h after the sweep", b, word));
     end
     $display("eye reads during a sweep: %0d old words, %0d new, %0d bins seen changing between two reads",
              old_count, new_count, changes);
     if (changes == 0) fail("eye reads never met the write of their bin");
+  endtask
+
+  // The largest dwell, on an ONU whose first tap of 255 spreads the lanes
+  // from -127 to 40. Bin 0 saturates both counts at 2^20 - 1. Bin 1 stays
+  // below it with bit 19 set (1,048,560 upper and 983,025 lower), because
+  // the two lanes at -127 leave the count there.
+  task automatic eye_long_dwell();
+    int           samples [20] = '{-12, 10, -32, -25, -6, -18, 0, -31, -9, -15,
+                                   -32, -20, 10, -28, -7, -22, -11, -30, -14, -17};
+    int           z [20];
+    int           transfer;
+    int           counts [2][2];
+    real          start_ns;
+    logic [119:0] pattern;
+    logic [63:0]  mask;
+    logic [63:0]  expected;
+    logic [63:0]  word;
+
+    set_onu(78, 255, 0, 0, 20, -20, 7, 40);
+    load_onu(78);
+    for (int s = 0; s < 20; s++) begin
+      pattern[6*s +: 6] = 6'(samples[s]);
+    end
+    constant_word = pattern;
+    announce(78, 8, transfer);
+    wait_rise(transfer + 8 + 8);
+    for (int lane = 0; lane < 20; lane++) begin
+      z[lane] = lane_output(pattern, pattern, lane, 78);
+    end
+
+    // Bins that reach the top bits
+    mask = 64'h0000_FFFF_000F_FFFF;
+    if (eye_entry(0, 65535, 1'b1, z, 78) !== {16'h0, 16'hFFFF, 12'h0, 20'hF_FFFF} ||
+        eye_entry(0, 65535, 1'b0, z, 78) !== {16'h0, 16'hFFFF, 12'h0, 20'hF_FFFF} ||
+        eye_entry(1, 65535, 1'b1, z, 78) !== {16'h0, 16'hFFFF, 12'h0, 20'hF_FFF0} ||
+        eye_entry(1, 65535, 1'b0, z, 78) !== {16'h0, 16'hFFFF, 12'h0, 20'hE_FFF1}) begin
+      fail("eye long dwell: the pattern does not give the planned counts");
+    end
+
+    apb_write(ADDR_EYE_DWELL, 32'd65535);
+    apb_write(ADDR_EYE_CTRL, 32'h1);
+    start_ns = transfer_start_ns;
+
+    // Bin 0 halfway through its dwell
+    #(start_ns + 32768.0 * rx_period - $realtime);
+    read64(EYE_UPPER_BASE, word);
+    if (word[47:32] === 16'hFFFF) fail("eye long dwell: bin 0 written before its dwell ended");
+
+    // Both bins after their dwells
+    #(start_ns + (2.0 * 65535.0 + 400.0) * rx_period + 150.0 - $realtime);
+    apb_expect(ADDR_EYE_CTRL, 32'h100, '1, "EYE_CTRL in the third bin of a long dwell");
+    for (int bin = 0; bin < 2; bin++) begin
+      for (int r = 0; r < 2; r++) begin
+        expected = eye_entry(bin, 65535, r == 0, z, 78);
+        read64(((r == 1) ? EYE_LOWER_BASE : EYE_UPPER_BASE) + 16'(8 * bin), word);
+        counts[bin][r] = int'(word[19:0]);
+        if ((word & mask) !== expected) begin
+          fail($sformatf("eye long dwell: %s bin %0d reads count %0d dwell %0d, expected %0d and 65535",
+                         (r == 1) ? "lower" : "upper", bin, word[19:0], word[47:32], expected[19:0]));
+        end
+      end
+    end
+    $display("eye long dwell: bins 0 and 1 at dwell 65535, upper counts %0d and %0d, lower counts %0d and %0d",
+             counts[0][0], counts[1][0], counts[0][1], counts[1][1]);
   endtask
 
   task automatic test_eye();
@@ -4317,6 +4383,9 @@ module rxdsp_tb;
 
     // Reads across presetn
     eye_reads_across_presetn();
+
+    // Counts at the top of their range
+    eye_long_dwell();
     source_mode = SOURCE_ZERO;
   endtask
 
@@ -5328,7 +5397,7 @@ module rxdsp_tb;
       "threshold":  return 40.0;
       "apb":        return 200.0;
       "capture":    return 400.0;
-      "eye":        return 200.0;
+      "eye":        return 400.0;
       "reset_core": return 200.0;
       "reset_apb":  return 150.0;
       "random":     return 200.0;
