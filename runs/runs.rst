@@ -38,6 +38,7 @@ Run  Commit      Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 21   018cf5c     GDS, sign-off    +8.4      0         +5.67      0         0       49,219  7,017.4
 22   d117567     GDS, sign-off    +7.3      0         +2.92      0         0       49,270  7,019.9
 23   f5ee0f5     ECO, sign-off    +8.4      0         +5.64      n/a       0       49,245  7,019.6
+24   aaea02b     ECO, sign-off    +8.4      0         +5.64      n/a       0       49,245  7,019.6
 ===  ==========  ===============  ========  ========  =========  ========  ======  ======  ===============
 
 Runs 2 to 4 ran while the back-end flow was being written, so none of them
@@ -103,5 +104,10 @@ clone from synthesis, both equal to run 21). Like runs 17 and 18, its
 global route was incremental, and its DRC column counts the router's
 markers after the ECO's detailed route ("Run 23: Release 1.5, Statistics
 Length ECO on the Release 1.4 Database").
+
+Run 24 is release 1.5 built again with the long-dwell eye test in the
+bench, in the working checkout from an empty build folder, with one
+``make eco2-final`` and one ``make signoff``. Every recorded figure equals
+run 23's ("Run 24: Release 1.5 Sign-off with the Long-Dwell Eye Test").
 
 The run records are in this folder, one per run.

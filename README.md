@@ -13,7 +13,7 @@ is no hierarchy, the flat timing of the block is the sign-off timing itself.
 
 The picture (`make eco2-picture`) shows the routed design of release 1.5,
 the statistics length ECO on the release 1.4 database (run 23, commits
-cddbae9 to e0547db): capture banks along the north edge, the per-ONU and
+cddbae9 to e0547db; run 24 drew the same bytes): capture banks along the north edge, the per-ONU and
 eye memories along the south edge, the PLL keep-out at the north-west
 corner and the M9 straps. Signal wires are on M2 to M7 only.
 
@@ -25,8 +25,10 @@ at 65535 for a burst of 131,072 groups or more that ends at the next
 start, where release 1.4 stored 0 (specification 5.5, 5.8). The other
 counts that stop at their top value were read, and none of them wraps.
 
-rtl/, tb/, the flow, the constraints and views/ are those of release 1.4
-(run 21, commit 018cf5c), and `make final` rebuilds its database. The
+rtl/, the flow, the constraints and views/ are those of release 1.4
+(run 21, commit 018cf5c), and `make final` rebuilds its database. tb/ is
+the release 1.4 bench with one more test at the end of run eye (commit
+aaea02b), which no stage of the database reads. The
 change and its testbench test are eco/eco2_rtl.patch and
 eco/eco2_tb.patch, which make applies to a copy in build/eco2/src. The
 test fails on the release 1.4 RTL and passes on the patched RTL and the
@@ -69,16 +71,18 @@ The misses stand in signoff/pending with their causes and the attempts
 made. Power at the workload is 61.23 mW, above release 1.2's 61.01 mW
 (signoff/pending).
 
-The sign-off command gave SIGNOFF PASS on both levels of run 23 in one
-`make signoff` of the working checkout (views committed beforehand):
-rxdsp, the release 1.4 database rebuilt from the committed sources (29
-checks), and rxdsp_eco2, the ECO (30 checks, with frozen and the ECO's
-goals: 26 cells added, none moved or resized, 93 nets routed again). Every
-own check of both passed. The signed crossing targets, the hold-buffer
+The sign-off command gave SIGNOFF PASS on both levels of run 24, one
+`make signoff` of commit aaea02b in a checkout whose build folder started
+empty: rxdsp, the release 1.4 database rebuilt from the committed sources
+(30 checks, with the planted eye-count faults), and rxdsp_eco2, the ECO (30
+checks, with frozen and the ECO's goals: 26 cells added, none moved or
+resized, 93 nets routed again). Every own check of both passed. Run 24
+gave every figure of run 23 again, apart from branch coverage, which the
+new eye test raised. The signed crossing targets, the hold-buffer
 targets and the power target stand open in signoff/pending, so the block
 is not signed off as a whole.
 
-Every figure in the table below comes from run 23: bench, coverage,
+Every figure in the table below comes from run 24: bench, coverage,
 mutants, layout, timing and power from the ECO's sign-off run, and the
 clock, crossing and floorplan figures from the own checks of the ECO in
 the same `make signoff`. Timing is with extracted parasitics and 5% OCV.
@@ -90,7 +94,7 @@ and drop are estimates.
 | throughput at the framer port | 20 symbols per clk_rx cycle | 20 | bench run workload |
 | threshold-acquisition loop | 6 clk_rx cycles or fewer | 5 | bench run threshold |
 | announcement to presets loaded | 5 clk_div4 cycles or fewer | 3 | bench run offsets |
-| RTL lines and branches covered | 90% | 98.0% and 96.0% | sign-off coverage |
+| RTL lines and branches covered | 90% | 98.0% and 96.5% | sign-off coverage |
 | mutants caught | 85% and 70% (control) | 100% and 100% (30 of 30, 20 of 20) | sign-off mutants |
 | outline | 23,359 um2, 1.25 tall to wide | 136.674 x 170.910 um, 23,359 um2 | sign-off goals |
 | placed cells | about 50,000 | 49,245 | floorplan-final |
@@ -112,20 +116,21 @@ and drop are estimates.
 
 ### Closed
 
+- Eye counts at the top of their range: bench run eye ends with a sweep at EYE_DWELL 65535 on an ONU whose lanes span -127 to 40. Bin 0 reads 1,048,575 (saturated) in both eye memories, and bin 1 reads 1,048,560 (upper) and 983,025 (lower), both with bit 19 set. An accumulator that drops bit 19 of either count at each add passed every earlier run. It now fails run eye, and both such faults stand in signoff/rxdsp.toml as planted faults (tests/cases/eye_upper_count_bit19.patch, eye_lower_count_bit19.patch) that the sign-off faults check plants and expects run eye to catch.
 - Statistics length of long bursts (release 1.5, ECO): the length of a burst ended at the next start holds at the group count's top value and saturates to 65535. Bench run loss of the patched copy: a burst of 131,072 groups ended at the next start reads length 65535 and one more burst in its statistics word. The same test fails on the release 1.4 RTL (length 0). Equivalence proves the ECO netlist against the synthesized patched RTL, and the bench passes on it.
 - Release on the best routed database: the ECO keeps the placement, the clock tree and every start cell of the release 1.4 database (sign-off frozen), so the signed crossing targets and both hold-buffer figures are release 1.4's. A fresh clone of commit cddbae9 rebuilt that database with `make final` to the same bytes of 6_final.odb, 6_final.def and 6_final.v as the working checkout.
 - Core reset before a write-back: the slicer's end thresholds take no reset, and four more registers with the same cause (the slicer's loss-of-signal copy, the capture start, the eye's held result toggle and sweep dwell, the capture staging enable) take the core reset in step with their divided readers. Bench run reset_core: presets or the whole end value at every reset edge from 4L - 8 to 4L - 3, after a normal end and after loss of signal.
 - Eye and capture reads after presetn: each unit reports a read in flight, and the access engine hands over the next read only when the unit is idle. Bench runs eye and capture: every read after presetn returns its own word and completes (56 eye trials, 152 capture trials).
 - Loss of signal before the next start: counting ends at 4S' + 5, and a loss of signal registered at S' to S' + 2 ends the old burst with fr_burst_end, STATUS.LOS, its statistics and its write-back at S' + 3. Bench run loss: flag edges from 4S' - 5 to 4S' + 7. The model models the case.
 - Specification and interface: eleven open points and one wrong bound closed (rst_n completion time, threshold reset value, eye bin order, wait across a core reset, loss of signal at the switch edge, its register edge, STATUS edges, eye dwell field, unaligned addresses, loop registers during a burst, holding registers and resets, CAP_CTRL bits together).
-- Crossing race and clk_div2 skew: the eye's sweep dwell is loaded only at odd clk_rx edges, and crossing-race passes on the RTL (31 crossings, 485 launch bits, no race line). A far clock sink's repeater is fed from its leaf's feeding net. The release 1.4 database has no sink beyond 60 um of its leaf buffer, and the clock reports pass (clk_div2 skew 50.6 ps at SS in run 23).
+- Crossing race and clk_div2 skew: the eye's sweep dwell is loaded only at odd clk_rx edges, and crossing-race passes on the RTL (31 crossings, 485 launch bits, no race line). A far clock sink's repeater is fed from its leaf's feeding net. The release 1.4 database has no sink beyond 60 um of its leaf buffer, and the clock reports pass (clk_div2 skew 50.6 ps at SS in runs 23 and 24).
 - Misses left on the routed wires: the flow's last stage repairs transitions, setup and hold at SS and hold at FF and routes only the changed nets (release 1.4: 18 buffers and 2 resized cells on 32 nets). On the ECO's database the same stage found nothing to repair.
 - Hold buffers on shift paths (14 against 100), SRAM clock feeds by timing, scan_clk delay chains into the divided and pclk muxes, and slew repair on the final route, as in release 1.3.
 - Static drop, function, threshold loop, reset, insertion delay, crossing-flop skew, crossings and hand-off views, on the ECO's database.
 
 ### Open
 
-- Release build: no fresh-clone `make signoff` of releases 1.3 to 1.5 has been run. A fresh clone has rebuilt the release 1.4 database (above), but not the ECO, the views or the checks.
+- Release build: run 24 rebuilt both databases, the views and every check with one `make signoff` from an empty build folder, in the working checkout of commit aaea02b, while only README edits lay uncommitted. No separate fresh clone has run the whole `make signoff` of releases 1.3 to 1.5.
 - Scan restitch of the divider flops (design review R4-1): each divider flop ends a chain, and its QN drives the scan_out gate over a long wire around the divider phase buffer, which makes clk_div2 later than the crossing balance planned. In release 1.5, u_clkrst.div4_q ends chain 8 and u_clkrst.div2_q chain 11. Two lower rows (R4-2, R4-5) are open with it.
 - Hold buffers on SRAM inputs (438 against 276) and in all (1,377 against 1,300) (signoff/pending). The capture banks and eye memories could not be clocked ahead of their input registers, which the crossing balance puts on early branches, without loading the trunk or the clock mux.
 - Power at the workload (signoff/pending): 61.23 mW against release 1.2's 61.01 mW. The differences between the runs since release 1.3 were not traced.
@@ -133,7 +138,7 @@ and drop are estimates.
 - Signed crossing targets (signoff/pending): 618 of 712 pairs at SS. The clk_rx to divided hold class (358 buffers) follows the pairs that miss.
 - Long-burst test: no run reaches a length of exactly 65,535 or 65,536 groups, and none ends a burst of 131,072 groups or more by loss of signal. The test checks the framer's valid and flag bits during the long burst but not its data.
 - ECO checks on RTL: the four-state, reset-phase and crossing-race checks run on the release 1.4 RTL only, and on the ECO's netlist for the first two. The patch changes the next state of 16 clk_div4 registers of the burst controller and no reset or crossing.
-- Bench limits: the capture read that never completes is reached only with clk_rx held back against pclk after the capture starts, and the eye test cannot tell a bin's old word from its new one.
+- Bench limits: the capture read that never completes is reached only with clk_rx held back against pclk after the capture starts, and the eye test cannot tell a bin's old word from its new one. The long-dwell eye test reads bins 0 and 1 only, and its sweep is still running when the run ends.
 - Found and not mended in releases 1.4 and 1.5: a core reset between a write-back's load and its statistics write leaves the statistics unchanged while taps and thresholds hold the end value; two burst-controller registers that finish a memory access take presetn. The model sets STATUS.LATE_START one edge early (not visible in the cases) and raises on one rare announcement sequence.
 - Release 1.2 items that carry over: after a write to one memory alone of an ONU that owns the active values, the next burst reloads both memories; the bench cannot see the clk_div4 edge at which an APB write is taken; one hand-made mutant of the cancel logic is argued to change no output; the ID register does not tell the releases apart.
 - The minimum rst_n at power-up is 4 pclk cycles (section 3.4 of the specification).
